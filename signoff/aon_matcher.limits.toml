@@ -54,3 +54,8 @@ max = 1.0
 [[goal]]
 figure = "bench_first_leg_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 53% starting utilization, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 39711
