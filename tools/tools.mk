@@ -15,7 +15,7 @@ SYNTH_LIBS := $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.li
                      $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
               $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
-.PHONY: synth equiv equiv-layout cells tools-check
+.PHONY: synth equiv equiv-layout equiv-layouts cells tools-check
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/paths.txt
 
@@ -81,3 +81,27 @@ tools-check:
 	@for tool in gatesyn eqcheck poppy laypnr; do \
 	    command -v $$tool >/dev/null || { echo "tools-check: missing $$tool"; exit 1; }; \
 	done; echo "tools-check: PASS"
+
+# Prove two layouts equal with scan_en free, the scan outputs included, so
+# that the chains are compared as well as the function
+FROZEN_DEF ?= build/flow/results/asap7/aon_matcher/base/6_final.def
+
+equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
+	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layouts; \
+	rm -rf $$work; mkdir -p $$work/inputs/lib; \
+	for side in frozen:$(FROZEN_DEF) layout:$(LAYOUT_DEF); do \
+	    name=$${side%%:*}; def=$${side#*:}; \
+	    echo "eqcheck-layouts: writing the netlist of $$def"; \
+	    LAYOUT_DEF=$$(readlink -f $$def) LAYOUT_NETLIST=$$work/inputs/$$name.v LAYOUT_KEEP_SCAN=1 \
+	        openroad -exit -no_splash scripts/layout_netlist.tcl >$$work/$$name.log 2>&1 \
+	        || { tail -20 $$work/$$name.log; exit 1; }; \
+	done; \
+	$(GATESYN) ref --top aon_matcher $(addprefix --lib ,$(SYNTH_LIBS)) -G LEVELS=$(LEVELS) \
+	    -o $$work/boxes_reference.v $(SYNTH_RTL) >$$work/reference.log 2>&1 \
+	    || { tail -20 $$work/reference.log; exit 1; }; \
+	cp $$work/boxes_reference.v.boxes $$work/inputs/boxes.v; \
+	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
+	cp tools/eqcheck_layouts.yaml $$work/job.yaml; \
+	echo "eqcheck-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work"; \
+	cd $$work && $(EQCHECK) --config job.yaml; \
+	echo "eqcheck-layouts: PASS"
