@@ -78,19 +78,54 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Run the whole sign-off on the final layout, then the own checks
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/aon_matcher.toml --out build/signoff_full
-	$(MAKE) --no-print-directory final-checks
+# Rebuild both revisions from the RTL, sign both off and run every own check.
+# Each step is timed and stops the run on its first failure.
+SIGNOFF_THREADS := 8
+SIGNOFF_STEPS := build/signoff_steps
+SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_STEPS)
+SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=4 VIEWS_THREADS=4
 
-# Hold the final layout to the targets that sign-off does not measure
-.PHONY: final-checks
-final-checks: $(FINAL_DEF)
-	openroad -python -exit scripts/check_floorplan.py $(FINAL_DEF) $(SYNTH_NETLIST) flow/config.mk
-	python3 scripts/scan_shift_check.py --def $(FINAL_DEF) --logs $(FLOW_LOGS) --work build/scan_shift_final
-	python3 scripts/xprop_check.py --netlist build/scan_shift_final/placed.v --work build/xprop_final
-	python3 scripts/cell_report.py build/scan_shift_final/placed.v --liberty $(LAYOUT_LIBS) --out build/scan_shift_final/cells.txt
-	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(FINAL_DEF)
+.PHONY: signoff signoff-base base-checks eco-checks layout-checks equiv-eco-base
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@$(SIGNOFF_STEP) synthesis $(SUBMAKE) synth equiv cells
+	@$(SIGNOFF_STEP) base-layout $(SUBMAKE) final
+	@$(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco
+	@$(SIGNOFF_STEP) signoff-base $(SUBMAKE) signoff-base
+	@$(SIGNOFF_STEP) signoff-eco $(SUBMAKE) signoff-eco
+	@$(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks
+	@$(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks
+	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
+	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
+
+# Run the whole sign-off on the routed base revision
+signoff-base: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/aon_matcher.toml -j $(SIGNOFF_THREADS) --out build/signoff_full
+
+# Hold the routed base revision to the targets that sign-off does not measure
+base-checks: $(FINAL_DEF)
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FINAL_DEF) CHECKS_WORK=build/checks_base
+
+# Same for the late-change revision, whose leg link has 10 um left below it,
+# and prove its netlist equal to the frozen base netlist
+eco-checks: $(ECO_DEF) $(FINAL_DEF)
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(ECO_DEF) CHECKS_WORK=build/checks_eco LEG_FREE_UM=10
+	$(MAKE) --no-print-directory equiv-eco-base
+
+# Own checks of one routed layout. The stitching report stays in the base
+# revision's logs, since the ECO keeps the chains.
+CHECKS_WORK ?= build/checks_base
+LEG_FREE_UM ?=
+
+layout-checks: $(LAYOUT_DEF)
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) flow/config.mk \
+	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM))
+	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
+	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop
+	python3 scripts/cell_report.py $(CHECKS_WORK)/scan_shift/placed.v --liberty $(LAYOUT_LIBS) \
+	    --out $(CHECKS_WORK)/cells.txt
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(LAYOUT_DEF)
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACED_DEF)
@@ -146,66 +181,78 @@ ci: tools-check model-test function xprop synth equiv cells ci-flow place check 
 equiv-placed: $(PLACED_DEF)
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(PLACED_DEF)
 
-# Hand-off views of the final layout
-VIEWS_DIR := build/views
+# Hand-off views of one routed revision. The file names carry the revision,
+# so that the views of the two revisions cannot be mixed.
+VIEWS_REVISION ?= base
+VIEWS_NAME = aon_matcher_$(VIEWS_REVISION)
+VIEWS_DIR = build/handoff/$(VIEWS_NAME)
+VIEWS_WORK = build/views_work/$(VIEWS_REVISION)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 4
-VIEWS_ODB := $(FLOW_RESULTS)/6_final.odb
-VIEWS_SPEF_DIR := build/signoff_full/parasitics
-VIEWS_SDC := $(VIEWS_DIR)/aon_matcher_views.sdc
-VIEWS_LAYOUT := $(VIEWS_DIR)/aon_matcher.lef $(VIEWS_DIR)/aon_matcher.v $(VIEWS_DIR)/aon_matcher_pins.txt
-VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/aon_matcher_$(corner).lib)
-VIEWS_PARASITICS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/aon_matcher_$(corner).spef)
-VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/aon_matcher_$(mode).sdc)
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_SPEF_DIR ?= build/signoff_full/parasitics
+VIEWS_BUDGETS ?= 500 500
+VIEWS_SDC = $(VIEWS_WORK)/views.sdc
+VIEWS_LAYOUT = $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pins.txt
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_PARASITICS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc)
 VIEWS_RUN = $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit -no_splash
 views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
 	$(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
-.PHONY: views
+.PHONY: views views-eco handoff revision-views
 
-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_PARASITICS) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)/aon_matcher.gds
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --sdc $(VIEWS_SDC)
+# Views of both revisions
+handoff: views views-eco
+
+views: $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
+
+revision-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_PARASITICS) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --name $(VIEWS_NAME) --def $(FINAL_DEF) \
+	    --sdc $(VIEWS_SDC) --budgets $(VIEWS_BUDGETS)
 
 $(VIEWS_SDC): flow/aon_matcher.sdc flow/views_sdc.tcl
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_WORK)
 	tclsh flow/views_sdc.tcl flow/aon_matcher.sdc $@
 
 $(VIEWS_LAYOUT) &: $(FINAL_DEF) flow/views_layout.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DEF=$(FINAL_DEF) \
-	    $(VIEWS_RUN) flow/views_layout.tcl >$(VIEWS_DIR)/layout.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
-	@grep "^views_layout:" $(VIEWS_DIR)/layout.log
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DEF=$(FINAL_DEF) \
+	    $(VIEWS_RUN) flow/views_layout.tcl >$(VIEWS_WORK)/layout.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+	@grep "^views_layout:" $(VIEWS_WORK)/layout.log
 
-$(VIEWS_DIR)/aon_matcher.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Take each corner's parasitics from the sign-off run, which extracts the
 # final DEF, and refuse a run older than that DEF
-$(VIEWS_DIR)/aon_matcher_%.spef: $(VIEWS_SPEF_DIR)/%.spef $(FINAL_DEF)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_SPEF_DIR)/%.spef $(FINAL_DEF)
 	@mkdir -p $(VIEWS_DIR)
-	@test $< -nt $(FINAL_DEF) || { echo "views: $< is older than $(FINAL_DEF), run make signoff"; exit 1; }
+	@test $< -nt $(FINAL_DEF) || { echo "views: $< is older than $(FINAL_DEF), run the sign-off first"; exit 1; }
 	cp $< $@
 
 # Write each corner's Liberty view in a session with that corner alone
-$(VIEWS_DIR)/aon_matcher_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/aon_matcher_%.spef $(VIEWS_SDC) flow/views_timing.tcl
-	VIEWS_CORNER=$* VIEWS_LIBS="$(strip $(call views_libs,$*))" VIEWS_ODB=$(VIEWS_ODB) \
-	    VIEWS_SPEF=$(VIEWS_DIR)/aon_matcher_$*.spef VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUTPUT=$@ \
-	    $(VIEWS_RUN) flow/views_timing.tcl >$(VIEWS_DIR)/timing_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
-	@grep -A2 "^views_timing: corner" $(VIEWS_DIR)/timing_$*.log
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_SDC) flow/views_timing.tcl
+	VIEWS_CORNER=$* VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBS="$(strip $(call views_libs,$*))" VIEWS_ODB=$(VIEWS_ODB) \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUTPUT=$@ \
+	    $(VIEWS_RUN) flow/views_timing.tcl >$(VIEWS_WORK)/timing_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1; }
+	@grep -A2 "^views_timing: corner" $(VIEWS_WORK)/timing_$*.log
 
 # Resolve each mode's constraints at the slow corner, port drivers included
-$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/aon_matcher_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/aon_matcher_SS.spef \
+$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef \
 		flow/aon_matcher.sdc flow/views_timing.tcl
-	VIEWS_CORNER=SS VIEWS_MODE=$* VIEWS_LIBS="$(strip $(call views_libs,SS))" VIEWS_ODB=$(VIEWS_ODB) \
-	    VIEWS_SPEF=$(VIEWS_DIR)/aon_matcher_SS.spef VIEWS_SDC=flow/aon_matcher.sdc VIEWS_OUTPUT=$@ \
-	    $(VIEWS_RUN) flow/views_timing.tcl >$(VIEWS_DIR)/constraints_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
-	@grep "^views_timing: wrote" $(VIEWS_DIR)/constraints_$*.log
+	VIEWS_CORNER=SS VIEWS_MODE=$* VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBS="$(strip $(call views_libs,SS))" \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef VIEWS_SDC=flow/aon_matcher.sdc \
+	    VIEWS_OUTPUT=$@ $(VIEWS_RUN) flow/views_timing.tcl >$(VIEWS_WORK)/constraints_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
+	@grep "^views_timing: wrote" $(VIEWS_WORK)/constraints_$*.log
 
 # Late-change I/O ECO on a copy of the routed base layout
 ECO_WORK := $(CURDIR)/build/eco
@@ -216,7 +263,7 @@ ECO_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: eco signoff-eco
+.PHONY: eco signoff-eco views-eco
 
 eco: $(ECO_DEF) $(ECO_GDS)
 
@@ -232,16 +279,17 @@ $(ECO_DEF): $(FINAL_DEF) flow/eco_io.tcl flow/aon_matcher.sdc
 $(ECO_GDS): $(ECO_DEF)
 	$(ECO_FLOW) do-gds
 
-# Run the whole sign-off on the ECO layout, then the floorplan check at the
-# moved leg link's free span and the proof against the RTL
+# Run the whole sign-off on the ECO layout
 signoff-eco: $(ECO_DEF) $(ECO_GDS)
-	signoff run signoff/aon_matcher.toml -D variant=eco --out build/signoff_eco
-	openroad -python -exit scripts/check_floorplan.py $(ECO_DEF) $(SYNTH_NETLIST) flow/config.mk --leg-free-um 10
-	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(ECO_DEF)
+	signoff run signoff/aon_matcher.toml -D variant=eco -j $(SIGNOFF_THREADS) --out build/signoff_eco
+
+# Prove the ECO layout's netlist equal to the frozen base layout's, with
+# scan_en low
+equiv-eco-base: $(ECO_DEF) $(FINAL_DEF)
+	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(ECO_DEF) FROZEN_DEF=$(FINAL_DEF)
 
 # Hand-off views of the late-change revision, at its port budgets
-.PHONY: views-eco
 views-eco: $(ECO_DEF) $(ECO_GDS)
-	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory views \
-	    VIEWS_DIR=build/views_eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
+	    VIEWS_REVISION=eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
 	    VIEWS_SPEF_DIR=build/signoff_eco/parasitics FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS)

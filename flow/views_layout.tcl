@@ -1,15 +1,16 @@
 # Layout views of the routed block
 
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 read_db $::env(VIEWS_ODB)
 
 # Write the abstract with pins and obstructions
-write_abstract_lef $views_dir/aon_matcher.lef
-puts "views_layout: wrote $views_dir/aon_matcher.lef"
+write_abstract_lef $views_dir/$views_name.lef
+puts "views_layout: wrote $views_dir/$views_name.lef"
 
 # Write the netlist without taps, fill and decaps
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views_dir/aon_matcher.v
-puts "views_layout: wrote $views_dir/aon_matcher.v"
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views_dir/$views_name.v
+puts "views_layout: wrote $views_dir/$views_name.v"
 
 # Read the signal pins of the final DEF
 set handle [open $::env(VIEWS_DEF)]
@@ -79,11 +80,11 @@ set rows [lsort -command {apply {{a b} {
     }
     return [expr {$sign * ([lindex $a 3] - [lindex $b 3])}]
 }}} $rows]
-set handle [open $views_dir/aon_matcher_pins.txt w]
+set handle [open $views_dir/${views_name}_pins.txt w]
 puts $handle [format "%-6s %-6s %-16s %s" edge layer pin position_um]
 foreach row $rows {
     lassign $row edge layer name position
     puts $handle [format "%-6s %-6s %-16s %.3f" $edge $layer $name [expr {double($position) / $units}]]
 }
 close $handle
-puts "views_layout: wrote $views_dir/aon_matcher_pins.txt, [llength $rows] signal pins"
+puts "views_layout: wrote $views_dir/${views_name}_pins.txt, [llength $rows] signal pins"

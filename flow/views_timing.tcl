@@ -26,7 +26,7 @@ report_worst_slack -min -digits 1
 # Write the Liberty model or the resolved constraints
 set output $::env(VIEWS_OUTPUT)
 if {[file extension $output] eq ".lib"} {
-    write_timing_model -library_name aon_matcher_$corner -cell_name aon_matcher $output
+    write_timing_model -library_name $::env(VIEWS_NAME)_$corner -cell_name aon_matcher $output
 } else {
     write_sdc $output
 }

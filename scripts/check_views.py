@@ -9,6 +9,7 @@ import tempfile
 
 CORNERS = ("SS", "TT", "FF")
 TOP = "aon_matcher"
+LINK_BUDGET_PS = 500.0
 FIGURE_PORTS = ("ev_valid", "ev_data[0]", "leg_valid", "leg_data[0]")
 
 
@@ -227,6 +228,17 @@ def constraint(pin, kind):
     return max(values) if values else None
 
 
+def port_max_delays(sdc_path):
+    delays = {}
+    with open(sdc_path) as handle:
+        for line in handle:
+            found = re.match(r"set_(input|output)_delay\s+(-?[\d.]+)\s.*\s-max\s.*\[get_ports \{([^}]+)\}\]", line)
+            if found:
+                for name in found.group(3).split():
+                    delays[(found.group(1), name)] = float(found.group(2))
+    return delays
+
+
 def held_ports(sdc_path):
     with open(sdc_path) as handle:
         text = handle.read()
@@ -240,9 +252,12 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints of the timing views")
     parser.add_argument("--lef", help="abstract to check, default in the views folder")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--name", default=TOP, help="file name stem of the views")
+    parser.add_argument("--budgets", nargs=2, type=float, metavar=("EVENT_PS", "LEG_PS"),
+                        help="maximum delays expected on the event inputs and the leg outputs")
     args = parser.parse_args()
     report = Report()
-    lef_path = args.lef or os.path.join(args.views, f"{TOP}.lef")
+    lef_path = args.lef or os.path.join(args.views, f"{args.name}.lef")
 
     print(f"check_views: reading {args.def_path}")
     die, def_pins, wire_layers = read_def(args.def_path)
@@ -276,7 +291,7 @@ def main():
     # Compare the pin order with the DEF
     before = len(report.faults)
     order = {}
-    with open(os.path.join(args.views, f"{TOP}_pins.txt")) as handle:
+    with open(os.path.join(args.views, f"{args.name}_pins.txt")) as handle:
         next(handle)
         for line in handle:
             edge, layer, name, position = line.split()
@@ -297,7 +312,7 @@ def main():
 
     # Compare the netlist's ports with the DEF
     before = len(report.faults)
-    with open(os.path.join(args.views, f"{TOP}.v")) as handle:
+    with open(os.path.join(args.views, f"{args.name}.v")) as handle:
         text = handle.read()
     module = re.search(rf"module {TOP}\s*\((.*?)\);(.*?)endmodule", text, re.S)
     declared = {}
@@ -323,7 +338,7 @@ def main():
 
     # Check the stream of the layout
     before = len(report.faults)
-    path = os.path.join(args.views, f"{TOP}.gds")
+    path = os.path.join(args.views, f"{args.name}.gds")
     with open(path, "rb") as handle:
         header = handle.read(4)
     if header != bytes((0, 6, 0, 2)):
@@ -333,7 +348,7 @@ def main():
     # Check each corner's parasitics
     before = len(report.faults)
     for corner in CORNERS:
-        path = os.path.join(args.views, f"{TOP}_{corner}.spef")
+        path = os.path.join(args.views, f"{args.name}_{corner}.spef")
         design = nets = False
         with open(path) as handle:
             for line in handle:
@@ -348,7 +363,7 @@ def main():
     # Check the constraints of both modes
     before = len(report.faults)
     for mode, level in (("func", "0"), ("shift", "1")):
-        path = os.path.join(args.views, f"{TOP}_{mode}.sdc")
+        path = os.path.join(args.views, f"{args.name}_{mode}.sdc")
         with open(path) as handle:
             text = handle.read()
         if not re.search(r"create_clock -name clk .*\[get_ports \{clk\}\]", text):
@@ -357,12 +372,32 @@ def main():
             report.fail(f"{path} does not hold scan_en at {level}")
     report.check("constraints of both modes", before)
 
+    # Check the port budgets of both modes
+    if args.budgets:
+        before = len(report.faults)
+        event_budget, leg_budget = args.budgets
+        wanted = {"ev_": ("input", event_budget), "ord_": ("input", LINK_BUDGET_PS),
+                  "leg_": ("output", leg_budget)}
+        for mode in ("func", "shift"):
+            path = os.path.join(args.views, f"{args.name}_{mode}.sdc")
+            delays = port_max_delays(path)
+            for name, pin in sorted(signals.items()):
+                prefix = next((key for key in wanted if name.startswith(key)), None)
+                if prefix is None or name in ("ev_ready", "ord_ready", "leg_ready"):
+                    continue
+                direction, budget = wanted[prefix]
+                found = delays.get((direction, name))
+                if found is None or abs(found - budget) > 0.01:
+                    report.fail(f"{mode} max {direction} delay of {name} is {found}, expected {budget}")
+        print(f"  event inputs {event_budget} ps, order inputs {LINK_BUDGET_PS} ps, leg outputs {leg_budget} ps")
+        report.check("port budgets of both modes", before)
+
     # Check each Liberty view
     held = held_ports(args.sdc)
     models = {}
     for corner in CORNERS:
         before = len(report.faults)
-        path = os.path.join(args.views, f"{TOP}_{corner}.lib")
+        path = os.path.join(args.views, f"{args.name}_{corner}.lib")
         code, lib_pins, output = read_in_sta(args.sta, path)
         if code != 0 or "Error" in output:
             report.fail(f"{path} does not read in OpenSTA: {output.strip()[-300:]}")

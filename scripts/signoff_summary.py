@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# Summary of the sign-off rebuild
+
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+STEPS = ("synthesis", "base-layout", "eco-layout", "signoff-base", "signoff-eco",
+         "base-checks", "eco-checks", "handoff")
+VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco"}
+CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
+                         r"|slvt_share .*|standard_cells .*|eqcheck-layouts?: PASS.*|check_views: (PASS|FAIL).*"
+                         r"|eqcheck: PASS.*|Checking .*)$")
+
+
+def main():
+    steps_dir = Path(sys.argv[1])
+    problems = []
+
+    # Read each step's time and exit status
+    times = {}
+    steps_file = steps_dir / "steps.txt"
+    if steps_file.exists():
+        for line in steps_file.read_text().splitlines():
+            label, seconds, status = line.split()
+            times[label] = (int(seconds), int(status))
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True).stdout.strip() or "unknown"
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                           text=True).stdout.strip()
+    print(f"signoff-summary: commit {commit}{' with uncommitted changes' if dirty else ''}")
+    for label in STEPS:
+        if label not in times:
+            problems.append(f"step {label} did not run")
+            print(f"  {label:14} not run")
+            continue
+        seconds, status = times[label]
+        print(f"  {label:14} {seconds:6d} s  {'passed' if status == 0 else f'FAILED, exit {status}'}")
+        if status != 0:
+            problems.append(f"step {label} failed")
+
+    # Give the verdict of each sign-off run
+    for label, name in VERDICTS.items():
+        log = steps_dir / f"{label}.log"
+        verdicts = [line for line in log.read_text().splitlines()
+                    if line.startswith("SIGNOFF ")] if log.exists() else []
+        if not verdicts:
+            problems.append(f"{label} gave no verdict")
+            print(f"  {label}: no verdict line")
+            continue
+        print(f"  {verdicts[-1]}")
+        if not verdicts[-1].startswith(f"SIGNOFF PASS {name}:"):
+            problems.append(f"{name} is not signed off")
+
+    # Give the own checks' summary lines
+    for label in ("base-checks", "eco-checks"):
+        log = steps_dir / f"{label}.log"
+        if log.exists():
+            print(f"  {label}:")
+            for line in log.read_text().splitlines():
+                if CHECK_LINES.match(line.strip()):
+                    print(f"    {line.strip()}")
+
+    if problems:
+        print("signoff-summary: NOT SIGNED OFF: " + "; ".join(problems))
+        return 1
+    print("signoff-summary: both revisions SIGNOFF PASS and every own check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
