@@ -281,6 +281,70 @@ An add with size 0 and limit beyond            ``BAD_SIZE``
 ``LEVELS``
 =============================================  ================================
 
+Port timing
+-----------
+
+Processing order fixes which records you get. Two further rules fix when
+some of them leave, so that a testbench can see a packet processed too
+early or too late. Edges are counted as for the rates in the
+specification (Rates and latencies): from the edge on which a packet is
+accepted to the first edge on which ``leg_valid`` is high with the record.
+The exact figures hold with ``leg_ready`` high, no reset, and no traffic
+other than the packets named, in a block that has processed every earlier
+packet completely when the first of them is accepted. Other traffic, a
+low ``leg_ready`` or a stalled walk can only delay a record, so each figure
+is also a bound that holds in every case. The record never has
+``leg_valid`` high before that edge.
+
+A set-partition packet waits for an empty pipeline. The block applies it
+only once no earlier operation is in the slot, staged, walking, waiting for
+its end or in list maintenance (the claim and every unlink after a walk
+that fired, and the claim, unlink or append of a cancel or an add), and the
+leg emitter has built every earlier record. In particular, a set-partition
+packet is never applied while list maintenance is in flight. The packet
+behind it is issued in the cycle after it is applied. A halt and a resume
+do not wait in this way. A halt is applied as soon as every earlier packet
+has been issued, because only packets issued after it read the halt bits,
+and a resume is held only by the hazard rules of its two walks.
+
+A cancel accepted behind an event on another list is also held back by
+the event's walk when that walk fires nothing. Its search starts in the
+cycle after the walk's last judge (see Hazard rules in the specification),
+so the status record leaves on a fixed edge after the event.
+
+In the table, ``A`` is the acceptance edge of the packet that gives the
+record, ``E`` that of the event, and ``k`` the number of orders that the
+event's walk judges. ``m`` is the number of orders that a cancel's search
+compares, as defined with the status record figure. ``u`` is the number of unlinks, that is the runs of fired
+orders with a surviving order before and after them in the list. A run at
+the end of the list needs no unlink.
+
+==============================================  ==============================
+Packets in acceptance order                     First edge with ``leg_valid``
+                                                high for the last record
+==============================================  ==============================
+A rejected packet or a cancel on edge ``A``     The status record figure,
+                                                counted from ``A``
+An event on edge ``E`` whose walk judges ``k``  The later of the status record
+orders and fires nothing, then a cancel on      figure counted from ``A`` and
+edge ``A`` of another list that is not empty    ``E + 8 + max(k, 2) + m``
+An event on edge ``E`` whose walk judges ``k``  The later of the status record
+orders and fires nothing, a set-partition       figure counted from ``A`` and
+packet, then a rejected order packet on edge    ``E + 14 + k``
+``A``
+The same with a walk that fires, with every     The later of the status record
+fill of one leg and ``u`` at most 3             figure counted from ``A`` and
+                                                ``E + 15 + k + 2u``
+==============================================  ==============================
+
+Example. Three buy orders rest on series 60, and only the middle one fits
+the ask row. An event on series 60 accepted on edge 0 judges all three and
+fires the middle one, which needs one unlink. A set-partition packet
+follows on edge 1 and a packet of type 7 on edge 2. The ``BAD_ORDER``
+record has ``leg_valid`` high first on edge 20 (0 + 15 + 3 + 2), and it
+carries the new partition number. A block that applied the partition while
+the unlink was still in flight would send it earlier.
+
 Pin order
 ---------
 

@@ -152,9 +152,11 @@ follows. Its end is seen in cycle ``J+1``. In cycle ``J+2`` one claim writes
 then takes two cycles, a read of the predecessor and a write of it with its
 new link. The next job starts after that.
 
-Unlinks during a walk never take the entry port. Each fired order whose
-predecessor survives puts a pair (predecessor, new link) into the unlink
-queue of 4 pairs, and its index into the free ring. The judge stalls only
+Unlinks during a walk never take the entry port. Each run of fired orders
+with a surviving order before and after it puts one pair (predecessor, new
+link) into the unlink queue of 4 pairs. A run at the tail needs no pair,
+because the link of a tail is never read. Every fired order's index goes
+into the free ring. The judge stalls only
 when the queue could overflow, that is when its count plus this cycle's
 push plus a possible push from the order being judged exceeds 4. The queue
 then drains at two cycles a pair, and the walk fetches its chain again in
@@ -170,9 +172,9 @@ add to a halted series reads no row and is appended or rejected at once.
 
 A cancel searches its list from the head, one entry a cycle, on the 48-bit
 identifier. A match gives ``CANCELLED`` in the next cycle with the entry's
-size and limit, then a list-word claim, and one unlink of two cycles when the
-match was not the head. The end of the list gives ``NOT_FOUND``, as does an
-empty list at once.
+size and limit, then a list-word claim, and one unlink of two cycles when
+the match was neither the head nor the tail. The end of the list gives
+``NOT_FOUND``, as does an empty list at once.
 
 A resume runs two walk jobs, each like an event of quantity 0 that writes no
 bank: the ask row with the buy list, then the bid row with the sell list.
@@ -246,16 +248,28 @@ Rates and latencies
 
 The figures hold with ``leg_ready`` high and no other traffic than stated.
 
-================  ========  ====================================================
-Figure            Limit     Condition
-================  ========  ====================================================
-Event interval    2 cycles  Sustained valid events, nothing fires, at most two
-                            orders on each walked list, same-row bursts included
-Judge interval    1 cycle   A walk that mixes fits and misses, every fill with
-                            one leg
-First leg         8 cycles  From the event's acceptance edge to the first edge
-                            with ``leg_valid`` high, with no other traffic
-================  ========  ====================================================
+================  ============  ================================================
+Figure            Limit         Condition
+================  ============  ================================================
+Event interval    2 cycles      Sustained valid events, nothing fires, at most
+                                two orders on each walked list, same-row bursts
+                                included
+Judge interval    1 cycle       A walk that mixes fits and misses, every fill
+                                with one leg
+First leg         8 cycles      From the event's acceptance edge to the first
+                                edge with ``leg_valid`` high, with no other
+                                traffic
+Status record     8 + m cycles  From the acceptance edge of a rejected packet or
+                                a cancel to the first edge with ``leg_valid``
+                                high for its status record, with no other
+                                traffic
+================  ============  ================================================
+
+For the status record, ``m`` is the number of resting orders that a
+cancel's search compares. It is the position of the removed order counted
+from 1 at the head, or the length of the list for ``NOT_FOUND``, and 0 for
+an empty list and for a rejected packet. The interface document gives,
+under Port timing, the records that wait for earlier work.
 
 A walk costs one cycle for each order judged, so sustained events on lists
 of ``k`` orders take ``max(2, k)`` cycles each. A cancel searches one entry

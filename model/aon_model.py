@@ -371,6 +371,52 @@ class AonModel:
         return [self._order_status(fields, NOT_FOUND, 0, 0)]
 
 
+# Port timing, in edges from an acceptance edge, with leg_ready high
+
+STATUS_CYCLES = 8
+PARTITION_CYCLES = 14
+
+
+def unlinks(walk):
+    """Count the runs of fired orders that have a surviving order before and after them."""
+    count = 0
+    survivor = False
+    in_run = False
+    for fit in walk:
+        if fit:
+            in_run = survivor
+        else:
+            count += in_run
+            in_run = False
+            survivor = True
+    return count
+
+
+def cancel_record_edge(accepted, compared, walk_accepted=None, judged=0):
+    """Give the edge of a cancel's status record.
+
+    compared is the number of resting orders that the search compares. An
+    event accepted on walk_accepted, whose walk on another list judged that
+    many orders and fired none, can hold the search back.
+    """
+    edge = accepted + STATUS_CYCLES + compared
+    if walk_accepted is not None:
+        edge = max(edge, walk_accepted + STATUS_CYCLES + max(judged, 2) + compared)
+    return edge
+
+
+def partition_record_edge(accepted, walk_accepted, walk):
+    """Give the edge of a rejected order packet's record behind a set-partition packet.
+
+    Both follow an event accepted on walk_accepted, whose walk judged the
+    orders of walk (one fit flag each) with a single leg for every fill.
+    """
+    drained = walk_accepted + PARTITION_CYCLES + len(walk)
+    if any(walk):
+        drained += 1 + 2 * unlinks(walk)
+    return max(accepted + STATUS_CYCLES, drained)
+
+
 def replay(stim_lines, levels=32):
     """Give the expected record lines of a stimulus file's lines."""
     model = AonModel(levels)

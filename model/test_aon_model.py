@@ -407,3 +407,46 @@ def test_replay():
         "R",
         f"{status(3, 1, BUY, 0, 0, 1):032x}",
     ]
+
+
+# Port timing
+
+def test_unlinks_count_runs_between_survivors():
+    assert aon.unlinks([False, False, False]) == 0
+    assert aon.unlinks([True, True, False]) == 0
+    assert aon.unlinks([False, True, True]) == 0
+    assert aon.unlinks([False, True, False]) == 1
+    assert aon.unlinks([False, True, False, True, True, False, True, False]) == 3
+    assert aon.unlinks([False, True, False, True]) == 1
+
+
+def test_cancel_record_alone():
+    # Head match, third entry, not found on a list of 4, empty list
+    assert aon.cancel_record_edge(100, 1) == 109
+    assert aon.cancel_record_edge(100, 3) == 111
+    assert aon.cancel_record_edge(100, 4) == 112
+    assert aon.cancel_record_edge(100, 0) == 108
+
+
+def test_cancel_record_behind_clean_walk():
+    # Back to back: the slot holds a walk of one, the walk itself from two on
+    assert aon.cancel_record_edge(1, 1, walk_accepted=0, judged=1) == 11
+    assert aon.cancel_record_edge(1, 1, walk_accepted=0, judged=2) == 11
+    assert aon.cancel_record_edge(1, 3, walk_accepted=0, judged=6) == 17
+
+    # A later cancel meets the walk or only its own latency
+    assert aon.cancel_record_edge(3, 2, walk_accepted=0, judged=4) == 14
+    assert aon.cancel_record_edge(5, 2, walk_accepted=0, judged=4) == 15
+    assert aon.cancel_record_edge(5, 2, walk_accepted=0, judged=7) == 17
+
+
+def test_partition_record_after_walk():
+    # Clean walk of 3, then fires with no unlink, one and three unlinks
+    assert aon.partition_record_edge(2, 0, [False, False, False]) == 17
+    assert aon.partition_record_edge(2, 0, [True, True, False]) == 18
+    assert aon.partition_record_edge(2, 0, [False, True, False]) == 20
+    assert aon.partition_record_edge(2, 0, [False, True, False, True, True, False, True, False]) == 29
+
+    # A packet accepted late waits only for its own latency
+    assert aon.partition_record_edge(11, 0, [False, True, False]) == 20
+    assert aon.partition_record_edge(13, 0, [False, True, False]) == 21
