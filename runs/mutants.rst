@@ -11,6 +11,8 @@ followed at commit ``dbe7b3d``::
 
 The draw was the same in both runs, because it follows the text of each
 expression and the RTL did not change. The design was not changed either.
+The last section gives a later run, in which the bench measures the status
+record figure and catches mutants 96 and 102.
 
 Results
 -------
@@ -102,3 +104,63 @@ can catch them. Generated probe cases with clean walks followed at once by
 cancels, and walks with unlink repairs followed by partition packets, were
 run on the mutant bench of the sign-off command in 18 runs each. The traces
 moved by a cycle in places, and every run passed with the same records.
+
+Status record figure
+--------------------
+
+The bench now checks the status record figure of the specification and the
+port timing rules of the interface. A phase ``F status_cycles begin n``
+presents its packets back to back with ``leg_ready`` high and measures from
+the acceptance edge of its first packet to the first edge with
+``leg_valid`` high for its last record. The run fails when the value
+differs from ``n``, which the generator takes from the reference model, or
+when a packet of the phase is not accepted on the edge after the one before
+it. 25 such phases follow the halt and resume part of ``cancel_halt``:
+cancels alone and right behind walks that fire nothing, a rejected packet
+alone, and set-partition packets behind walks with unlinks. The RTL and the
+draw did not change.
+
+The phases first stood in a thirteenth bench run, ``port_timing``. It
+passed, and both mutants failed on it, but the design check of the
+sign-off command refused the run::
+
+   FAIL  design       13 of 14 items passed, 20 s
+           fail bench/runs: 13 runs (at most 12)
+
+The phases then moved to the end of ``cancel_halt``, on series that the
+rest of that case does not use, and the function checks ran again on the
+commit that adds the status record figure::
+
+   signoff run signoff/aon_matcher.toml --only lock,design,bench,coverage,mutants -j 4 --out build/func_check
+
+All five checks passed. ``cancel_halt`` printed ``FIGURE status_cycles
+25``, the number of phases that measured exactly their ``n``.
+
+=========================  ===============  ====================
+Figure                     ``dbe7b3d``      Status record figure
+=========================  ===============  ====================
+All modules, caught        29 of 30         29 of 30
+Control logic, caught      18 of 20         20 of 20
+Line coverage              99.54%           99.54%
+Branch coverage            99.49%           99.49%
+Bench runs                 12               12
+``cancel_halt`` cycles     1,341            79,021
+=========================  ===============  ====================
+
+Both mutants now fail on ``cancel_halt``. In the thirteenth run of the first
+attempt their logs gave::
+
+   96:  BENCH FAIL status_cycles phase of port_timing.stim line 154 measured 17 cycles, expected 18
+   102: BENCH FAIL status_cycles phase of port_timing.stim line 74 measured 12 cycles, expected 11
+
+Mutant 96 applies the partition during the claim of a walk that fired its
+first two orders, so the rejected packet behind it leaves one cycle early.
+Mutant 102 starts the search of a cancel behind a clean walk of two orders
+one cycle late. In a copy of the case with one ``n`` raised from 22 to 23,
+the run failed on that phase with ``measured 22 cycles, expected 23``, and
+a phase whose packets were not accepted back to back failed with ``packet
+3 accepted 2 edges after the one before it``. The mutant check took 136 s.
+
+Mutant 27 is the only survivor. It changes no output in any reachable
+state, as given above, and its proof again reached its conflict limit
+without an answer.

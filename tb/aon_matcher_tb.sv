@@ -26,7 +26,8 @@ module aon_matcher_tb;
   localparam int EVENT_FIGURE = 0;
   localparam int JUDGE_FIGURE = 1;
   localparam int FIRST_LEG_FIGURE = 2;
-  localparam int FIGURES = 3;
+  localparam int STATUS_FIGURE = 3;
+  localparam int FIGURES = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -141,7 +142,11 @@ module aon_matcher_tb;
   int phase_first[FIGURES] = '{default: -1};
   int phase_last[FIGURES] = '{default: -1};
   int phase_orders[FIGURES] = '{default: 0};
+  int phase_line[FIGURES] = '{default: 0};
   int first_leg_edge = -1;
+  int offer_edge = -1;
+  int status_record_edge = -1;
+  int status_records = 0;
   real figure_worst[FIGURES] = '{default: 0.0};
   int figure_phases[FIGURES] = '{default: 0};
   int soft_failures = 0;
@@ -160,7 +165,8 @@ module aon_matcher_tb;
     case (figure)
       EVENT_FIGURE: return "event_interval";
       JUDGE_FIGURE: return "judge_interval";
-      default: return "first_leg_cycles";
+      FIRST_LEG_FIGURE: return "first_leg_cycles";
+      default: return "status_cycles";
     endcase
   endfunction
 
@@ -170,6 +176,12 @@ module aon_matcher_tb;
       JUDGE_FIGURE: return JUDGE_INTERVAL_LIMIT;
       default: return FIRST_LEG_LIMIT;
     endcase
+  endfunction
+
+  function automatic bit any_phase();
+    for (int figure = 0; figure < FIGURES; figure++)
+      if (phase_active[figure]) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic string status_name(logic [4:0] code);
@@ -279,11 +291,15 @@ module aon_matcher_tb;
         "F": begin
           fields = $sscanf(line, "%s %s %s", word, text, action);
           if (fields != 3 || (action != "begin" && action != "end")) fail($sformatf("%s line %0d: F needs a figure and begin or end", path, line_number));
-          if ($sscanf(line, "%s %s %s %d", word, text, action, second) != 4) second = 0;
+          fields = $sscanf(line, "%s %s %s %d", word, text, action, second);
+          if (fields != 4) second = 0;
           if (text == "event_interval") first = EVENT_FIGURE;
           else if (text == "judge_interval") first = JUDGE_FIGURE;
           else if (text == "first_leg_cycles") first = FIRST_LEG_FIGURE;
+          else if (text == "status_cycles") first = STATUS_FIGURE;
           else fail($sformatf("%s line %0d: unknown figure %s", path, line_number, text));
+          if (first == STATUS_FIGURE && action == "begin" && (fields != 4 || second < 0))
+            fail($sformatf("%s line %0d: status_cycles begin needs its cycle count", path, line_number));
           stim_packet.push_back('0);
         end
         default: fail($sformatf("%s line %0d: unknown command %s", path, line_number, word));
@@ -493,6 +509,10 @@ module aon_matcher_tb;
       quiet = 0;
     end
 
+    // Note the first edge on which each record is offered
+    if (late_leg_valid === 1'b1 && !(have_previous && previous_leg_valid === 1'b1 && previous_leg_ready !== 1'b1))
+      offer_edge = edge_number;
+
     // Compare the record
     if (leg_transfer) check_record(late_leg_data);
     if (late_leg_valid === 1'b1) quiet = 0;
@@ -514,6 +534,21 @@ module aon_matcher_tb;
         first_leg_edge = edge_number;
       if (event_transfer && phase_first[FIRST_LEG_FIGURE] < 0)
         phase_first[FIRST_LEG_FIGURE] = edge_number;
+    end
+    if (phase_active[STATUS_FIGURE]) begin
+      if (event_transfer || order_transfer) begin
+        if (phase_first[STATUS_FIGURE] < 0)
+          phase_first[STATUS_FIGURE] = edge_number;
+        else if (edge_number != phase_last[STATUS_FIGURE] + 1)
+          fail($sformatf("status_cycles phase of %s.stim line %0d: packet %0d accepted %0d edges after the one before it, not on the next edge",
+                         test_name, phase_line[STATUS_FIGURE], phase_count[STATUS_FIGURE] + 1, edge_number - phase_last[STATUS_FIGURE]));
+        phase_last[STATUS_FIGURE] = edge_number;
+        phase_count[STATUS_FIGURE]++;
+      end
+      if (leg_transfer && phase_first[STATUS_FIGURE] >= 0 && offer_edge > phase_first[STATUS_FIGURE]) begin
+        status_record_edge = offer_edge;
+        status_records++;
+      end
     end
 
     // Start a new segment at each reset after the first
@@ -543,7 +578,7 @@ module aon_matcher_tb;
   always @(posedge clk) begin
     int hold;
     #(period_ns * 0.3);
-    if (phase_active[EVENT_FIGURE] || phase_active[JUDGE_FIGURE] || phase_active[FIRST_LEG_FIGURE]) begin
+    if (any_phase()) begin
       leg_ready = 1'b1;
       ready_hold = 0;
     end else if (ready_hold > 0) begin
@@ -605,10 +640,6 @@ module aon_matcher_tb;
       4'd13, 4'd14: return 4 + int'(gap_state[11:8]);
       default: return 16 + int'(gap_state[13:8]);
     endcase
-  endfunction
-
-  function automatic bit any_phase();
-    return phase_active[EVENT_FIGURE] || phase_active[JUDGE_FIGURE] || phase_active[FIRST_LEG_FIGURE];
   endfunction
 
   // Hold rst_n low for whole cycles
@@ -690,13 +721,41 @@ module aon_matcher_tb;
     phase_first[figure] = -1;
     phase_last[figure] = -1;
     phase_orders[figure] = orders;
+    phase_line[figure] = line_number;
     if (figure == FIRST_LEG_FIGURE) first_leg_edge = -1;
+    if (figure == STATUS_FIGURE) begin
+      status_record_edge = -1;
+      status_records = 0;
+    end
+  endtask
+
+  // Hold a status phase to its exact count
+  task automatic end_status_phase(int line_number);
+    int measured;
+    wait_records(1'b0, line_number);
+    close_links();
+    phase_active[STATUS_FIGURE] = 1'b0;
+    if (phase_first[STATUS_FIGURE] < 0 || status_records == 0)
+      fail($sformatf("status_cycles phase of %s.stim line %0d measured nothing, %0d packets and no record",
+                     test_name, phase_line[STATUS_FIGURE], phase_count[STATUS_FIGURE]));
+    measured = status_record_edge - phase_first[STATUS_FIGURE];
+    $display("cycle %0d: phase status_cycles at %s.stim line %0d measured %0d, expected %0d, over %0d packets and %0d records",
+             cycle, test_name, phase_line[STATUS_FIGURE], measured, phase_orders[STATUS_FIGURE],
+             phase_count[STATUS_FIGURE], status_records);
+    if (measured != phase_orders[STATUS_FIGURE])
+      fail($sformatf("status_cycles phase of %s.stim line %0d measured %0d cycles, expected %0d",
+                     test_name, phase_line[STATUS_FIGURE], measured, phase_orders[STATUS_FIGURE]));
+    figure_phases[STATUS_FIGURE]++;
   endtask
 
   task automatic end_phase(int figure, int line_number);
     real value;
     bit valid;
     if (!phase_active[figure]) fail($sformatf("%s.stim line %0d: phase %s ends without a begin", test_name, line_number, figure_name(figure)));
+    if (figure == STATUS_FIGURE) begin
+      end_status_phase(line_number);
+      return;
+    end
     if (figure != EVENT_FIGURE) wait_records(1'b0, line_number);
     close_links();
     valid = 1'b0;
@@ -812,7 +871,9 @@ module aon_matcher_tb;
 
     // Report the figures
     for (int figure = 0; figure < FIGURES; figure++) begin
-      if (figure_phases[figure] > 0) begin
+      if (figure == STATUS_FIGURE) begin
+        if (figure_phases[figure] > 0) $display("FIGURE %s %0d", figure_name(figure), figure_phases[figure]);
+      end else if (figure_phases[figure] > 0) begin
         $display("FIGURE %s %0.3f", figure_name(figure), figure_worst[figure]);
         if (figure_worst[figure] > figure_limit(figure)) begin
           $display("figure %s is %0.3f, over its limit of %0.1f", figure_name(figure), figure_worst[figure], figure_limit(figure));

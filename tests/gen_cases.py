@@ -836,6 +836,92 @@ def make_store_full():
     return case
 
 
+def port_timing_phases(case):
+    rng = case.random
+
+    def compared(series, side, order_id):
+        ids = resting_ids(case, series, side)
+        return ids.index(order_id) + 1 if order_id in ids else len(ids)
+
+    def cancel_phase(series, side, order_id, walk_series=None):
+        case.drain(16)
+        count = compared(series, side, order_id)
+        if walk_series is None:
+            expected = aon.cancel_record_edge(0, count)
+        else:
+            judged = len(case.model.resting(walk_series, BUY))
+            expected = aon.cancel_record_edge(1, count, walk_accepted=0, judged=judged)
+        case.begin("status_cycles", expected)
+        if walk_series is not None:
+            check(case.event(walk_series, ASK, 0, rng.randint(1, 50)) == [], "the walk fired")
+            check(len(case.model.last_walk) == judged, "the walk judged a wrong count")
+        records = case.cancel(series, side, order_id)
+        case.drain(4)
+        case.end("status_cycles")
+        code = aon.decode_record(records[-1])["code"]
+        check(len(records) == 1 and code in (aon.CANCELLED, aon.NOT_FOUND), "the cancel's record")
+
+    case.comment("A list for the cancels and lists of 1 to 8 orders for clean walks")
+    for _ in range(8):
+        case.add(70, SELL, rng.randrange(LEVELS), NEVER + rng.randrange(10**6))
+    walk_lengths = (1, 2, 3, 5, 8)
+    for length in walk_lengths:
+        for _ in range(length):
+            case.add(80 + length, BUY, rng.randrange(LEVELS), NEVER + rng.randrange(10**6))
+    case.drain(16)
+
+    case.comment("Cancels with no other traffic: head, middle, tail, not found, empty list")
+    for position in (0, 3, 5):
+        cancel_phase(70, SELL, resting_ids(case, 70, SELL)[position])
+    cancel_phase(70, SELL, case.new_id())
+    cancel_phase(71, SELL, case.new_id())
+
+    case.comment("Cancels accepted right behind a walk on another list that fires nothing")
+    for length in walk_lengths:
+        while len(case.model.resting(70, SELL)) < 6:
+            case.add(70, SELL, rng.randrange(LEVELS), NEVER + rng.randrange(10**6))
+        for position in (0, rng.randrange(1, 5)):
+            cancel_phase(70, SELL, resting_ids(case, 70, SELL)[position], walk_series=80 + length)
+    cancel_phase(70, SELL, case.new_id(), walk_series=88)
+
+    case.comment("A rejected packet with no other traffic")
+    case.drain(16)
+    case.begin("status_cycles", aon.STATUS_CYCLES)
+    case.order_packet(aon.order_packet(7, 71, BUY, 2, 9, case.new_id()))
+    case.drain(4)
+    case.end("status_cycles")
+
+    # Each pattern gives the walk's fits, every fill one leg at level 0
+    case.comment("Set-partition packets right behind walks, then a rejected packet")
+    patterns = [
+        [False, False, False],
+        [True, True, False],
+        [False, True, True],
+        [False, True, False],
+        [False, True, True, False, False],
+        [False, True, False, True, False, True],
+        [True, False, True, False, True, True, False, True, False],
+        [False, True, False, True, True, False, True, False, True],
+    ]
+    for index, pattern in enumerate(patterns):
+        series = 100 + index
+        for fit in pattern:
+            case.add(series, BUY, 0, rng.randint(1, 10) if fit else NEVER + rng.randrange(10**6))
+        case.drain(16)
+        check(aon.unlinks(pattern) <= 3, f"pattern {index} can stall the walk")
+        expected = aon.partition_record_edge(2, 0, pattern)
+        case.begin("status_cycles", expected)
+        records = case.event(series, ASK, 0, 100)
+        check(case.model.last_walk == pattern, f"pattern {index} walks {case.model.last_walk}")
+        check(len(records) == sum(pattern), f"pattern {index} fires a fill of several legs")
+        case.partition(index + 1)
+        records = case.order_packet(aon.order_packet(7, series, BUY, 1, 2, case.new_id()))
+        case.drain(4)
+        case.end("status_cycles")
+        check(aon.decode_record(records[0])["partition"] == index + 1, "the partition came late")
+    case.drain(8)
+
+
 def make_cancel_halt():
     case = Case("cancel_halt", 8)
     rng = case.random
@@ -906,7 +992,7 @@ def make_cancel_halt():
                 case.cancel(series, side, rng.choice(ids) if ids else case.new_id())
         case.resume(series)
         case.event(series, rng.randrange(2), 0, rng.randint(1, 30))
-    case.drain(8)
+    port_timing_phases(case)
     return case
 
 
