@@ -3,6 +3,7 @@ aon_matcher-base,bench_cycles,42730
 aon_matcher-base,bench_event_interval,1.997
 aon_matcher-base,bench_first_leg_cycles,8
 aon_matcher-base,bench_judge_interval,1
+aon_matcher-base,bench_status_cycles,25
 aon_matcher-base,cell_area_um2,6743.95
 aon_matcher-base,core_area_um2,37907.7
 aon_matcher-base,die_area_um2,39710.7
@@ -20,6 +21,7 @@ aon_matcher-eco,bench_cycles,42730
 aon_matcher-eco,bench_event_interval,1.997
 aon_matcher-eco,bench_first_leg_cycles,8
 aon_matcher-eco,bench_judge_interval,1
+aon_matcher-eco,bench_status_cycles,25
 aon_matcher-eco,cell_area_um2,6743.95
 aon_matcher-eco,core_area_um2,37907.7
 aon_matcher-eco,die_area_um2,39710.7
