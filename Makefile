@@ -79,8 +79,10 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
 # Rebuild both revisions from the RTL, sign both off and run every own check.
-# Each step is timed and stops the run on its first failure.
+# Each step is timed and stops the run on its first failure. A release run
+# passes SIGNOFF_FLAGS=--release, which fails on any pending item.
 SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_STEPS)
 SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=4 VIEWS_THREADS=4
@@ -101,7 +103,7 @@ signoff:
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/aon_matcher.toml -j $(SIGNOFF_THREADS) --out build/signoff_full
+	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_full
 
 # Hold the routed base revision to the targets that sign-off does not measure
 base-checks: $(FINAL_DEF)
@@ -281,7 +283,7 @@ $(ECO_GDS): $(ECO_DEF)
 
 # Run the whole sign-off on the ECO layout
 signoff-eco: $(ECO_DEF) $(ECO_GDS)
-	signoff run signoff/aon_matcher.toml -D variant=eco -j $(SIGNOFF_THREADS) --out build/signoff_eco
+	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -D variant=eco -j $(SIGNOFF_THREADS) --out build/signoff_eco
 
 # Prove the ECO layout's netlist equal to the frozen base layout's, with
 # scan_en low

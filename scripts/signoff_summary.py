@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Summary of the sign-off rebuild
 
+import json
 import re
 import subprocess
 import sys
@@ -9,6 +10,7 @@ from pathlib import Path
 STEPS = ("synthesis", "base-layout", "eco-layout", "signoff-base", "signoff-eco",
          "base-checks", "eco-checks", "handoff")
 VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco"}
+REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json"}
 CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
                          r"|slvt_share .*|standard_cells .*|eqcheck-layouts?: PASS.*|check_views: (PASS|FAIL).*"
                          r"|eqcheck: PASS.*|Checking .*)$")
@@ -49,7 +51,9 @@ def main():
             problems.append(f"{label} gave no verdict")
             print(f"  {label}: no verdict line")
             continue
-        print(f"  {verdicts[-1]}")
+        report = Path(REPORTS[label])
+        release = json.loads(report.read_text()).get("release") if report.exists() else None
+        print(f"  {verdicts[-1]} (release run: {'yes' if release else 'no'})")
         if not verdicts[-1].startswith(f"SIGNOFF PASS {name}:"):
             problems.append(f"{name} is not signed off")
 
