@@ -2,9 +2,11 @@ Calamander-AON design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through
-it. A second review of the plan added R12 to R15. Each row gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. Bench runs are named by their
-plusargs.
+it. A second review of the plan added R12 to R15. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs. The bench runs are
+those of the sign-off command's bench check, which ``make signoff`` runs for
+both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,8 @@ plusargs.
        last leg leaving in the same cycle, a path through the leg emitter.
      - Medium
      - Two snapshots used in turn, each with a registered busy flag.
-     - ``FIGURE judge_interval`` of ``+test=workload``, placed timing of
-       the judge loop
+     - ``FIGURE judge_interval`` of ``+test=workload``, and the setup
+       slack of both routed revisions at sign-off
    * - R5
      - Unlinking a fired order rewrote its predecessor on the single-port
        entry macros while the walk read the next entry, giving 1.5 cycles
@@ -58,13 +60,15 @@ plusargs.
      - High
      - Macro rows fixed, channels and column sized from the computed
        outline, the fallback dropped.
-     - The floorplan run and its check script
+     - The floorplan check of the placed design in CI and of both routed
+       revisions in ``make signoff``
    * - R7
      - A cell ceiling of 100,000 could be read as the size target.
      - Medium
      - No change. The ceiling guards against a runaway netlist, and the
        size follows the cell report and the ``LEVELS`` rule.
-     - The cell count of each synthesis run
+     - The cell report of the synthesized netlist and of both routed
+       revisions in ``make signoff``
    * - R8
      - A fill and a book event cross, and clamping at 0 lost quantity, so
        the restore could not be exact.
@@ -91,7 +95,8 @@ plusargs.
      - Medium
      - All west-edge pins on M4, with 60 um plus the corner keep-out free
        below the leg link.
-     - The floorplan check script in CI
+     - The floorplan check in CI, and in ``make signoff`` with 10 um left
+       below the moved leg link of the late change
    * - R12
      - An order fits while a level beyond its limit is below its size. The
        take beyond the limit came out negative, a negative leg left, and
