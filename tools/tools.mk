@@ -43,9 +43,9 @@ equiv: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $$work/inputs/; \
 	cp $(SYNTH_LIBS) $$work/inputs/lib/; \
 	cp tools/eqcheck.yaml $$work/job.yaml; \
-	echo "eqcheck: proving $(SYNTH_NETLIST) against the RTL in $$work"; \
+	echo "equiv: proving $(SYNTH_NETLIST) against the RTL in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
-	echo "eqcheck: PASS"
+	echo "equiv: PASS"
 
 # Prove a placed or routed layout equal to the RTL in functional mode, with
 # scan_en low. Stitching rewired scan_out, which the RTL ties low, so the
@@ -56,7 +56,7 @@ LAYOUT_LIBS := $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB
 equiv-layout: $(LAYOUT_DEF)
 	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layout; \
 	rm -rf $$work; mkdir -p $$work/inputs/lib; \
-	echo "eqcheck-layout: writing the netlist of $(LAYOUT_DEF)"; \
+	echo "equiv-layout: writing the netlist of $(LAYOUT_DEF)"; \
 	LAYOUT_DEF=$$(readlink -f $(LAYOUT_DEF)) LAYOUT_NETLIST=$$work/inputs/layout.v \
 	    openroad -exit -no_splash scripts/layout_netlist.tcl >$$work/netlist.log 2>&1 \
 	    || { tail -20 $$work/netlist.log; exit 1; }; \
@@ -65,9 +65,9 @@ equiv-layout: $(LAYOUT_DEF)
 	    || { tail -20 $$work/reference.log; exit 1; }; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
 	cp tools/eqcheck_layout.yaml $$work/job.yaml; \
-	echo "eqcheck-layout: proving it against the RTL in $$work"; \
+	echo "equiv-layout: proving it against the RTL in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
-	echo "eqcheck-layout: PASS"
+	echo "equiv-layout: PASS"
 
 cells: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py $(SYNTH_NETLIST) --liberty $(SYNTH_LIBS) --out $(SYNTH_DIR)/cells.txt
@@ -91,7 +91,7 @@ equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	rm -rf $$work; mkdir -p $$work/inputs/lib; \
 	for side in frozen:$(FROZEN_DEF) layout:$(LAYOUT_DEF); do \
 	    name=$${side%%:*}; def=$${side#*:}; \
-	    echo "eqcheck-layouts: writing the netlist of $$def"; \
+	    echo "equiv-layouts: writing the netlist of $$def"; \
 	    LAYOUT_DEF=$$(readlink -f $$def) LAYOUT_NETLIST=$$work/inputs/$$name.v LAYOUT_KEEP_SCAN=1 \
 	        openroad -exit -no_splash scripts/layout_netlist.tcl >$$work/$$name.log 2>&1 \
 	        || { tail -20 $$work/$$name.log; exit 1; }; \
@@ -102,6 +102,6 @@ equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	cp $$work/boxes_reference.v.boxes $$work/inputs/boxes.v; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
 	cp tools/eqcheck_layouts.yaml $$work/job.yaml; \
-	echo "eqcheck-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work"; \
+	echo "equiv-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
-	echo "eqcheck-layouts: PASS"
+	echo "equiv-layouts: PASS"
