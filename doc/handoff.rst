@@ -63,18 +63,16 @@ File                               Content
                                    position
 =================================  ==========================================
 
-The Liberty cell is ``aon_matcher`` in both revisions. Its libraries are
-named ``aon_matcher_base_SS`` to ``aon_matcher_eco_FF``, so that a session
-that reads two revisions at once stops on the duplicate cell. The kit has
-one set of extraction rules, so the three SPEF files of a revision are the
-same extraction.
+The Liberty cell is ``aon_matcher`` in both revisions, and its libraries
+are named by revision and corner, from ``aon_matcher_base_SS`` to
+``aon_matcher_eco_FF``. The kit has one set of extraction rules, so the
+three SPEF files of a revision hold the same extraction.
 
 ``make signoff`` checks every folder against its revision's final DEF: the
 abstract's pins and obstructions, the pin order, the netlist's ports, the
 GDS stream, the SPEF, the constraints of both modes with their port budgets,
-and each Liberty view's pins and arcs. The check fails when a view of one
-revision is copied into the other's folder, because the pin positions or the
-budgets differ.
+and each Liberty view's pins and arcs. Held to the base budgets, the late
+change's constraints failed the check on every event input and leg output.
 
 Pins
 ----
@@ -121,28 +119,36 @@ Clock and timing model
 ----------------------
 
 The block's own tree drives every register and SRAM from the ``clk`` pin.
-At the slow corner its insertion delay is about 311 ps on average, and the
-registers at the link ports lie within 17.9 ps of that mean. The Liberty
-views measure setup, hold and clock-to-output from the edge at the ``clk``
-pin, so they include the tree inside the block. Your tree must allow for
-that latency, which is why the views' input hold figures are large. The
-views were written from the routed database and the sign-off extraction,
-with the project's constraints less the port drivers, and in a session of
-the router for each corner with that corner's libraries alone. They contain
-no port driver or load of your top level.
+The Liberty views measure setup, hold and clock-to-output from the edge at
+the ``clk`` pin, so they include the tree inside the block. Your tree must
+allow for that latency, which is why the views' input hold figures are
+large. The views were written from the routed database and the sign-off
+extraction, with the project's constraints less the port drivers, in a
+session of the router for each corner with that corner's libraries alone.
+They contain no port driver or load of your top level.
 
-The figures below are read from the views at zero clock slew and the
-lightest load, as the worse edge.
+The clock figures come from the sign-off run of the release, the others
+from its views, read at zero clock slew and the lightest load as the worse
+edge.
 
 ==================================  ==========  ==========  ==========
-Figure                              SS          TT          FF
+Figure, base revision               SS          TT          FF
 ==================================  ==========  ==========  ==========
-Clock tree, latest register         346.4 ps    243.9 ps    186.7 ps
-Clock tree, earliest register       276.8 ps    198.3 ps    153.7 ps
-``leg_data`` clock to output,       502.1 ps    354.4 ps    267.7 ps
-latest bit
+Mean clock arrival at the           311.3 ps    224.4 ps    174.8 ps
+registers
+Port registers, furthest from the   17.9 ps     11.1 ps     7.8 ps
+mean
+``leg_valid`` clock to output       447.5 ps    316.6 ps    241.5 ps
+``leg_data[0]`` clock to output     483.9 ps    341.2 ps    258.8 ps
+``ev_data[0]`` setup, hold          -126.7,     -92.7,      -75.6,
+                                    230.3 ps    161.0 ps    126.3 ps
 Minimum period                      1,184.6 ps  916.2 ps    790.4 ps
 ==================================  ==========  ==========  ==========
+
+The late change has the same clock figures within 0.1 ps. Its leg outputs
+are later, because their wires run 60 um further: ``leg_valid`` gives
+466.0, 330.3 and 252.3 ps, and ``leg_data[0]`` 508.1, 359.2 and 273.8 ps at
+SS, TT and FF.
 
 Power
 -----
@@ -180,7 +186,9 @@ What was not checked
 --------------------
 
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
-  windows of each revision, and the rest were not run.
+  windows of each revision, and the rest were not run. In those windows
+  about 69,000 markers of 13 rules that stock blocks also break were not
+  judged.
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
 * Timing was signed off on the block alone. Flat timing with your top level

@@ -22,10 +22,15 @@ Global route           ``c6888fb``  global route  +46.3      0         +10.0    
 Routed repair          ``d048260``  final         +58.9      0         +13.5      0           0    cells 6,744 um2
 Whole sign-off, PASS   ``93c0fd2``  sign-off      +71.2      0         +13.4      0           0    46,660 cells, 6,744 um2, 57.1%
 Late-change ECO, PASS  ``fe02a90``  ECO sign-off  +71.2      0         +13.4      0           0    0 cells changed, 130 nets
+Clean rebuild, both    ``7b8812f``  sign-off      +71.2      0         +13.4      0           0    both revisions PASS, 1,746 s
+Release trial, both    ``122c0dd``  sign-off      +71.2      0         +13.4      0           0    both revisions PASS, 1,568 s
+Release, base          ``0315b95``  sign-off      +71.2      0         +13.4      0           0    46,660 cells, 6,744 um2, PASS
+Release, late change   ``0315b95``  ECO sign-off  +71.2      0         +13.4      0           0    0 cells changed, PASS
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
 placement runs use ideal clocks, and their overflow comes from a trial
 global route outside the flow. The clock tree and route rows are the flow's
 own figures, and the sign-off rows the sign-off command's, on extracted
-parasitics.
+parasitics. The last four rows are whole
+``make signoff`` runs from a fresh clone (``runs/clean_run.rst``).
