@@ -59,3 +59,13 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 39711
+
+# release 1.1: power at the workload, after gating the clocks of idle SRAMs
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+# release 1.1: standard-cell area, after recovering the scan-shift hold buffers
+[[goal]]
+figure = "cell_area_um2"
+max = 6500
