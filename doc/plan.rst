@@ -81,8 +81,8 @@ Module                 Contents
                        chain, unlink queue, append, cancel search
 ``aon_leg_out``        Next nonzero take, record build, status queue, output
                        register and skid register on the leg link
-``aon_sram_256x128``,  Wrappers of the two SRAM macros
-``aon_sram_256x32``
+``aon_sram_256x128``,  Wrappers of the two SRAM macros, each with the clock gate
+``aon_sram_256x32``    of its macro
 ``aon_clock_gate``     Wrapper of the kit's integrated clock gate, test enable
                        ``scan_en``
 ``aon_reset_sync``     Two-flop reset synchronizer
@@ -283,15 +283,37 @@ There is one clock, ``clk``. Mode ``func`` runs it at 1.25 ns with
 every flop loads its scan input and every clock gate is open.
 
 Every flop is a scan flop of the kit's ``SDFH`` family, swapped in after
-the floorplan. Eight chains of about equal length are stitched by placement,
-from ``scan_in[i]`` to ``scan_out[i]``, and none ends on the first stage of
-the reset synchronizer. The kit's scan flop has only an inverted output, so
-a chain may invert its data.
+the floorplan. Eight chains of about equal length run from ``scan_in[i]``
+to ``scan_out[i]``, and none ends on the first stage of the reset
+synchronizer. The kit's scan flop has only an inverted output, so a chain
+may invert its data.
+
+The chains are stitched twice. After global placement they are stitched by
+location, so that placement and the early checks see the final ports and
+loads. Once the clock tree is built they are stitched again by clock leaf:
+each leaf's flops form one run, and a run is left for the next leaf only
+where the hold check allows the hop. A shift hop between flops on one leaf
+needs no hold buffer, while a hop between leaves needs one whenever the
+second leaf is clocked later. The leaves are only known once the tree is
+built, so the chains are stitched after it rather than the leaves planned
+before it.
 
 The wide registers (``W``, ``W_next``, the snapshots, the entry stage, the
-leg output and skid registers) are clocked through ``aon_clock_gate``. The
-SRAM clock pins hang on the register tree, so the macros and the flops that
-read them see the same insertion delay.
+leg output and skid registers) are clocked through ``aon_clock_gate``.
+
+Each SRAM wrapper gates its macro's clock with ``aon_clock_gate``. The
+enable is the macro's chip enable, so the macro is clocked only in cycles
+that access it, and the test enable is ``scan_en``, so every macro is
+clocked in shift mode. The chip enable still drives ``ce_in``. A macro
+that is not accessed keeps its read data, where the macro's model leaves it
+unknown, and no logic reads the data after such a cycle.
+
+Each gate stands beside its macro's clock pin. The gates of one macro row
+share a branch of the tree: a buffer beside the row's middle gate, fed from
+the nearest trunk buffer of the tree through a chain of delay buffers. The
+chain is sized so that the macros are clocked at the registers' mean
+arrival at the slow corner, so the macros and the flops that read them see
+the same insertion delay.
 
 Floorplan
 ---------

@@ -64,6 +64,7 @@ module aon_depth_slice #(
   // Depth bank
   aon_sram_256x128 u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(bank_enable),
     .write_enable(bank_write),
     .address(bank_address),

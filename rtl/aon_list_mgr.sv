@@ -253,6 +253,7 @@ module aon_list_mgr
   // Head-tail-count macro
   aon_sram_256x32 u_htc (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(htc_ce),
     .write_enable(htc_we),
     .address(htc_addr),
@@ -263,6 +264,7 @@ module aon_list_mgr
   // Free ring macro
   aon_sram_256x32 u_free (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(free_ce),
     .write_enable(free_we),
     .address(free_addr),
@@ -273,6 +275,7 @@ module aon_list_mgr
   // Entry macros, index bit 8 selects one
   aon_sram_256x128 u_entry_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(entry_ce && !entry_addr[8]),
     .write_enable(entry_we),
     .address(entry_addr[7:0]),
@@ -282,6 +285,7 @@ module aon_list_mgr
 
   aon_sram_256x128 u_entry_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(entry_ce && entry_addr[8]),
     .write_enable(entry_we),
     .address(entry_addr[7:0]),
