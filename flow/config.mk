@@ -54,20 +54,28 @@ export AON_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 
-# SRAM clock buffers: the cell, its delay and that of its input wire for
-# ranking the taps, and how many of the best taps are timed
-export AON_SRAM_CLOCK_BUFFER         = BUFx12f_ASAP7_75t_R
-export AON_SRAM_CLOCK_BUFFER_PS      = 40
-export AON_SRAM_CLOCK_WIRE_PS_PER_UM = 0.3
-export AON_SRAM_CLOCK_TRIES          = 12
+# SRAM clock branches: the gate that drives each macro's clock pin, the
+# branch buffer of each macro row, the rows' reach, the least delay of a
+# branch's buffer and gates, the unshared delay that a micron of branch wire
+# counts as when the tap is chosen, and the buffers of its delay chain
+export AON_SRAM_CLOCK_GATE       = ICGx8DC_ASAP7_75t_L
+export AON_SRAM_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
+export AON_SRAM_BRANCH_REACH_UM  = 50
+export AON_SRAM_BRANCH_PS        = 60
+export AON_SRAM_BRANCH_PS_PER_UM = 1.0
+export AON_SRAM_DELAY_BUFFER     = BUFx4f_ASAP7_75t_R
+export AON_SRAM_DELAY_MAX        = 24
 
-# Global routing
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_reports.tcl
+# Global routing, with no repair on its estimates
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_DIR)/flow/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_reports.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
-# Routed timing repair, margins for the tools include's hook
+# Routed timing repair, margins for the tools include's hook. Extraction
+# read hold within 9.7 ps of sign-off at the fast corner on every endpoint
+# under 50 ps, so hold is repaired to 10 ps once, on the extracted routes.
 export AON_ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-export AON_ROUTED_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+export AON_ROUTED_HOLD_MARGIN  = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_layer_rc.tcl

@@ -6,20 +6,28 @@ set block [ord::get_db_block]
 # platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net. The tree builder would put them
-# on a macro tree of their own, clocked apart from their registers, so the
-# tree finish hangs them on the register tree instead.
-set ::sram_clock_pins {}
+# Take the SRAM clock gates off the clock net. The tree builder would put
+# them on a tree of their own, clocked apart from their registers, so the
+# tree finish hangs them on a branch planned for the macro rows instead.
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "Clock tree: [$inst getName] has no clock"
+  set net [[$inst findITerm clk] getNet]
+  set gate "NULL"
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
   }
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
-  $iterm disconnect
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "Clock tree: [$inst getName] is not clocked by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend ::sram_clock_gates [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+puts "Clock tree: [llength $::sram_clock_gates] SRAM clock gates taken off the clock net"
