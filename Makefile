@@ -107,7 +107,7 @@ signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 
 # Hold the routed base revision to the targets that sign-off does not measure
 base-checks: $(FINAL_DEF)
-	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FINAL_DEF) CHECKS_WORK=build/checks_base
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FINAL_DEF) CHECKS_WORK=build/checks_base HOLD_LIMIT=2000
 
 # Same for the late-change revision, whose leg link has 10 um left below it,
 # and prove its netlist equal to the frozen base netlist
@@ -119,6 +119,7 @@ eco-checks: $(ECO_DEF) $(FINAL_DEF)
 # revision's logs, since the ECO keeps the chains.
 CHECKS_WORK ?= build/checks_base
 LEG_FREE_UM ?=
+HOLD_LIMIT ?=
 
 layout-checks: $(LAYOUT_DEF)
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) flow/config.mk \
@@ -126,8 +127,23 @@ layout-checks: $(LAYOUT_DEF)
 	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
 	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop
 	python3 scripts/cell_report.py $(CHECKS_WORK)/scan_shift/placed.v --liberty $(LAYOUT_LIBS) \
-	    --out $(CHECKS_WORK)/cells.txt
+	    $(if $(HOLD_LIMIT),--hold-limit $(HOLD_LIMIT)) --out $(CHECKS_WORK)/cells.txt
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(LAYOUT_DEF)
+
+# Compare the flow's hold estimates with sign-off's at the fast corner,
+# endpoint by endpoint, on the routed base revision
+HOLD_COMPARE := build/hold_compare
+
+.PHONY: hold-compare
+
+hold-compare: $(FINAL_DEF)
+	@mkdir -p $(HOLD_COMPARE)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slack.tcl HOLD_ODB=6_final.odb HOLD_SDC=6_final.sdc \
+	    HOLD_OUT=$(CURDIR)/$(HOLD_COMPARE) >$(HOLD_COMPARE)/slack.log 2>&1 || { tail -20 $(HOLD_COMPARE)/slack.log; exit 1; }
+	python3 scripts/hold_compare.py --flow $(addprefix $(HOLD_COMPARE)/,placement.tsv global_route.tsv extracted.tsv) \
+	    --signoff build/signoff_full/timing/func/FF/sta.tsv build/signoff_full/timing/shift/FF/sta.tsv \
+	    --report build/signoff_full/report.json --def $(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) >$(HOLD_COMPARE)/compare.txt
+	@cat $(HOLD_COMPARE)/compare.txt
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACED_DEF)

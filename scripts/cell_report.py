@@ -29,12 +29,14 @@ def read_areas(paths):
 def read_instances(netlist):
     print(f"cell_report: reading {netlist}", flush=True)
     counts = Counter()
+    names = Counter()
     with open(netlist) as handle:
         for line in handle:
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
                 counts[match.group(1)] += 1
-    return counts
+                names[match.group(2).lstrip("\\")] = match.group(1)
+    return counts, names
 
 
 PHYSICAL = r"(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_"
@@ -59,11 +61,13 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that give the cell areas")
     parser.add_argument("--planned", type=int, default=50000, help="planned standard-cell count")
     parser.add_argument("--slvt-limit", type=float, default=0.35, help="largest share of SLVT standard cells")
+    parser.add_argument("--hold-limit", type=int,
+                        help="largest number of hold-repair cells, the instances named hold*")
     parser.add_argument("--out", help="file for the report as well as standard output")
     args = parser.parse_args()
 
     areas = read_areas(args.liberty)
-    counts = read_instances(args.netlist)
+    counts, names = read_instances(args.netlist)
 
     # Set aside fill, decap and tap cells, which have no timing view
     physical = {cell: count for cell, count in counts.items() if re.match(PHYSICAL, cell)}
@@ -104,6 +108,17 @@ def main():
     lines += [f"macro_{cell} {count}" for cell, count in sorted(macros.items())]
     verdict = "PASS" if slvt_share <= args.slvt_limit else "FAIL"
     lines.append(f"slvt_share {slvt_share:.3f} limit {args.slvt_limit:.2f} {verdict}")
+
+    # Count the cells that hold repair inserted
+    hold_cells = [cell for name, cell in names.items() if name.startswith("hold")]
+    lines.append(f"hold_cell_area_um2 {sum(areas[cell] for cell in hold_cells):.1f}")
+    if args.hold_limit is None:
+        lines.append(f"hold_cells {len(hold_cells)}")
+    else:
+        hold_verdict = "PASS" if len(hold_cells) <= args.hold_limit else "FAIL"
+        lines.append(f"hold_cells {len(hold_cells)} limit {args.hold_limit} {hold_verdict}")
+        if hold_verdict == "FAIL":
+            verdict = "FAIL"
 
     report = "\n".join(lines) + "\n"
     print(report, end="")

@@ -12,7 +12,7 @@ STEPS = ("synthesis", "base-layout", "eco-layout", "signoff-base", "signoff-eco"
 VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco"}
 REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json"}
 CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
-                         r"|slvt_share .*|standard_cells .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
+                         r"|slvt_share .*|hold_cells .*|standard_cells .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
                          r"|equiv: PASS.*|Checking .*)$")
 
 
