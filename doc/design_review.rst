@@ -2,7 +2,9 @@ Calamander-AON design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through
-it. A second review of the plan added R12 to R15. Each row gives the
+it. A second review of the plan added R12 to R15, and a review of the gated
+SRAM clocks, their tree branches and the chains stitched by clock leaf
+added R16 to R19. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
@@ -129,3 +131,38 @@ both revisions.
        settles finished fills before it sends its depth.
      - Integration notes. ``+test=reset`` shows that nothing is accepted
        until the sweep ends.
+   * - R16
+     - The RTL's ``ICGx1`` drives a macro clock pin of 25 fF with a
+       transition near 300 ps at the slow corner, beyond the macro view's
+       227 ps limit, on all twelve macros.
+     - High
+     - The layout sizes every SRAM clock gate to ``ICGx8DC`` where it
+       places it beside the pin.
+     - Sign-off's electrical and clocks checks on both revisions.
+   * - R17
+     - The entry macros' gate enable holds ``entry_addr[8]``, which comes
+       from the link read out of the entry macro, so the walk hop now ends
+       at a gate clocked about 37 ps before the macro, with 50 ps of setup.
+       The timing budget did not list that path.
+     - Medium
+     - The budget lists the SRAM gate enable at 885 ps. The entry gates'
+       enables had +175 ps of setup slack at the slow corner in the flow's
+       extracted timing of the first routed layout, so the RTL is kept.
+     - Sign-off's slack check on both revisions.
+   * - R18
+     - A macro that is not clocked keeps its read data, where its model
+       leaves the data unknown after a cycle without access, so the bench
+       can no longer show a read of stale data.
+     - Low
+     - Every read data consumer was traced through the RTL and uses the
+       data only in the cycle after its access. No check covers it, and
+       the locked bench has no assertion for it.
+     - None. Listed as open.
+   * - R19
+     - The chains stitched again after the tree exist only from the clock
+       tree stage on, so the placed design's checks see the chains by
+       location.
+     - Low
+     - The floorplan and scan targets and the shift simulation run again on
+       each routed revision.
+     - The layout checks of ``make signoff`` for both revisions.

@@ -289,14 +289,15 @@ synchronizer. The kit's scan flop has only an inverted output, so a chain
 may invert its data.
 
 The chains are stitched twice. After global placement they are stitched by
-location, so that placement and the early checks see the final ports and
-loads. Once the clock tree is built they are stitched again by clock leaf:
+location, so that placement sees every scan input loaded and the early
+checks see the scan ports driven. Once the clock tree is built they are stitched again by clock leaf:
 each leaf's flops form one run, and a run is left for the next leaf only
 where the hold check allows the hop. A shift hop between flops on one leaf
 needs no hold buffer, while a hop between leaves needs one whenever the
 second leaf is clocked later. The leaves are only known once the tree is
 built, so the chains are stitched after it rather than the leaves planned
-before it.
+before it. The chain targets and the shift simulation are checked again on
+the routed layout.
 
 The wide registers (``W``, ``W_next``, the snapshots, the entry stage, the
 leg output and skid registers) are clocked through ``aon_clock_gate``.
@@ -308,12 +309,15 @@ clocked in shift mode. The chip enable still drives ``ce_in``. A macro
 that is not accessed keeps its read data, where the macro's model leaves it
 unknown, and no logic reads the data after such a cycle.
 
-Each gate stands beside its macro's clock pin. The gates of one macro row
-share a branch of the tree: a buffer beside the row's middle gate, fed from
-the nearest trunk buffer of the tree through a chain of delay buffers. The
-chain is sized so that the macros are clocked at the registers' mean
-arrival at the slow corner, so the macros and the flops that read them see
-the same insertion delay.
+Each gate stands beside its macro's clock pin, and the layout sizes it up
+to ``ICGx8DC``, because the RTL's ``ICGx1`` would drive the pin's 25 fF
+with a transition near 300 ps at the slow corner, beyond the macro view's
+227 ps limit. The gates of one macro row share a branch of the tree: a
+buffer beside the gate nearest the row's middle, fed from a trunk buffer
+through a chain of delay buffers. The trunk buffer is chosen to leave the
+least clock delay unshared with the registers, since on-chip variation is
+charged on every unshared picosecond, and the chain is sized so that the
+macros are clocked at the registers' mean arrival at the slow corner.
 
 Floorplan
 ---------
@@ -366,23 +370,28 @@ Timing budget
 The clock leaves 1,215 ps a cycle after 35 ps of setup uncertainty, less 5%
 of every delay for on-chip variation. The SRAM views are typical only, so
 their delays are derated by 10%, which makes the clock-to-output 240 ps and
-the setup 55 ps.
+the setup 55 ps. An SRAM's clock gate is clocked one gate delay, about
+37 ps at the slow corner, before its macro, and its enable needs 50 ps of
+setup.
 
-==================  ============================================  ==========
-Path                Budget                                        Available
-==================  ============================================  ==========
-Judge loop          ``W`` through the limit gather, the 33-bit    1,215 ps
+==================  ===============================================  ==========
+Path                Budget                                           Available
+==================  ===============================================  ==========
+Judge loop          ``W`` through the limit gather, the 33-bit       1,215 ps
                     compare and the fire fan-out to every level
                     of ``W``, across both depth rows
-Event update        Bank output through the adders to the bank    920 ps
+Event update        Bank output through the adders to the bank       920 ps
                     inputs and ``W_next``
-Walk hop            Entry macro output through the link select    920 ps
+Walk hop            Entry macro output through the link select       920 ps
                     to the entry macro address
-Port input          Pin to the first register, after 500 ps       715 ps
+SRAM gate enable    Entry or head-tail-count macro output through    885 ps
+                    the fetch select to the enable of an entry
+                    macro's clock gate
+Port input          Pin to the first register, after 500 ps          715 ps
                     outside (590 ps after 625 ps)
-Port output         Register to pin, before 500 ps outside        715 ps
+Port output         Register to pin, before 500 ps outside           715 ps
                     (590 ps after 625 ps)
-==================  ============================================  ==========
+==================  ===============================================  ==========
 
 The judge loop holds no SRAM and is the binding path. Each fit depends on
 the row that the previous fill left, so it cannot be pipelined without
@@ -408,3 +417,13 @@ the chip's M9 pitch is no coarser than this.
 Each 256x128 macro is taken as 3 mW and each 256x32 macro as 1 mW on top of
 its Liberty power. The static drop must stay within 3% of the supply on each
 rail, which is the block's share of the chip's budget.
+
+The block's power is measured at the workload and must not exceed 48 mW.
+The macros' Liberty views charge 1.345 pJ on every rising and every
+falling edge of the clock pin, whatever ``ce_in`` is, about 2.15 mW a macro
+at 800 MHz. Gating each
+macro's clock in its wrapper removes that charge in the cycles without an
+access. In the workload the depth banks are accessed in 23% of the cycles,
+the head-tail-count macro in 18%, the entry macros in 4.5% and the free
+ring in 3.9%. The saving is measured on these views, so it is an estimate
+like every SRAM figure.
