@@ -18,7 +18,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl
 GRT_SCRIPTS := flow/grt_prepare.tcl flow/grt_reports.tcl
 ROUTE_SCRIPTS := tools/route_repair.tcl
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def

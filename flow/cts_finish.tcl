@@ -227,6 +227,9 @@ read_sdc $::env(AON_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
+
 # Report the SRAM clock pins against the registers' mean
 proc report_sram_clocks {} {
   foreach corner {slow fast} {
