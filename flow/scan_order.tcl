@@ -44,6 +44,10 @@ array unset ::flop_y
 array unset ::flop_early
 array unset ::flop_late
 array unset leaf_flops
+array unset children
+array unset below_count
+array unset below_x
+array unset below_y
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -141,20 +145,20 @@ puts [format "Scan: a hop's own delay is %.1f ps, so a crossing may be clocked u
 
 # Sum the flops below each net, deepest nets first
 foreach net [lreverse $tree_order] {
-  set count($net) 0
-  set sum_x($net) 0
-  set sum_y($net) 0
+  set below_count($net) 0
+  set below_x($net) 0
+  set below_y($net) 0
   if {[info exists leaf_flops($net)]} {
     foreach flop $leaf_flops($net) {
-      incr count($net)
-      incr sum_x($net) $::flop_x($flop)
-      incr sum_y($net) $::flop_y($flop)
+      incr below_count($net)
+      incr below_x($net) $::flop_x($flop)
+      incr below_y($net) $::flop_y($flop)
     }
   }
   foreach child $children($net) {
-    incr count($net) $count($child)
-    incr sum_x($net) $sum_x($child)
-    incr sum_y($net) $sum_y($child)
+    incr below_count($net) $below_count($child)
+    incr below_x($net) $below_x($child)
+    incr below_y($net) $below_y($child)
   }
 }
 
@@ -177,8 +181,8 @@ while {[llength $stack]} {
   set best ""
   set best_cost inf
   foreach net $pending {
-    set centre_x [expr {double($sum_x($net)) / $count($net)}]
-    set centre_y [expr {double($sum_y($net)) / $count($net)}]
+    set centre_x [expr {double($below_x($net)) / $below_count($net)}]
+    set centre_y [expr {double($below_y($net)) / $below_count($net)}]
     set cost [expr {(abs($centre_x - $at_x) + abs($centre_y - $at_y)) / $dbu}]
     if {$last_leaf ne "" && [info exists leaf_flops($net)] && ![llength $children($net)]} {
       set launch [lindex $leaf_flops($last_leaf) 0]
@@ -197,12 +201,12 @@ while {[llength $stack]} {
   if {[info exists leaf_flops($best)]} {
     lappend leaf_order $best
     set last_leaf $best
-    set at_x [expr {double($sum_x($best)) / $count($best)}]
-    set at_y [expr {double($sum_y($best)) / $count($best)}]
+    set at_x [expr {double($below_x($best)) / $below_count($best)}]
+    set at_y [expr {double($below_y($best)) / $below_count($best)}]
   }
   set below {}
   foreach child $children($best) {
-    if {$count($child) > 0} {
+    if {$below_count($child) > 0} {
       lappend below $child
     }
   }
@@ -225,8 +229,8 @@ foreach leaf $leaf_order next_leaf [lrange $leaf_order 1 end] {
   set rest [lsearch -all -inline -not -exact $members $entry]
   set exit ""
   if {$next_leaf ne "" && [llength $rest]} {
-    set next_x [expr {double($sum_x($next_leaf)) / $count($next_leaf)}]
-    set next_y [expr {double($sum_y($next_leaf)) / $count($next_leaf)}]
+    set next_x [expr {double($below_x($next_leaf)) / $below_count($next_leaf)}]
+    set next_y [expr {double($below_y($next_leaf)) / $below_count($next_leaf)}]
     set exit_distance inf
     foreach flop $rest {
       set distance [expr {abs($::flop_x($flop) - $next_x) + abs($::flop_y($flop) - $next_y)}]
