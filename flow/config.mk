@@ -23,7 +23,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan
+# Floorplan, with the core of release 1.0, which the die-area target froze
+export AON_CORE_SIZE_UM    = 137.646 275.400
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/pins.tcl
@@ -51,18 +52,26 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export AON_SDC_FILE           = $(SDC_FILE)
+
+# Margins of the repairs. Setup is repaired to 45 ps, because sign-off
+# must read at least 50 ps at the slow corner and read 8.5 ps more than the
+# flow's extracted timing on the first layout with gated SRAM clocks. The
+# hold margin also bounds the scan hops that leave a clock leaf.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 45
 
 # SRAM clock branches: the gate that drives each macro's clock pin, the
-# branch buffer of each macro row, the rows' reach, the least delay of a
-# branch's buffer and gates, the unshared delay that a micron of branch wire
-# counts as when the tap is chosen, and the buffers of its delay chain
+# branch buffer of each macro row, the rows' reach, the delay of a branch's
+# buffer and gates and of a micron of its wire at the slow corner, the
+# unshared delay that a micron of branch wire counts as when the taps are
+# ranked, how many of them are timed, and the buffers of its delay chain
 export AON_SRAM_CLOCK_GATE       = ICGx8DC_ASAP7_75t_L
 export AON_SRAM_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
 export AON_SRAM_BRANCH_REACH_UM  = 50
-export AON_SRAM_BRANCH_PS        = 60
+export AON_SRAM_BRANCH_PS        = 100
+export AON_SRAM_WIRE_PS_PER_UM   = 0.5
 export AON_SRAM_BRANCH_PS_PER_UM = 1.0
+export AON_SRAM_CLOCK_TRIES      = 8
 export AON_SRAM_DELAY_BUFFER     = BUFx4f_ASAP7_75t_R
 export AON_SRAM_DELAY_MAX        = 24
 

@@ -172,31 +172,37 @@ foreach branch $branches {
     lappend macro_names $macro_name
   }
 
-  # Take the trunk tap that leaves the least clock delay unshared with the
-  # registers, each micron of branch wire counted as unshared too, since
-  # on-chip variation is charged on every unshared picosecond
-  set best "NULL"
-  set best_cost inf
+  # Rank the trunk taps by the clock delay that they leave unshared with
+  # the registers, each micron of branch wire counted as unshared too, since
+  # on-chip variation is charged on every unshared picosecond. Take the
+  # first that, timed without a chain, clocks the row no later than the mean.
+  set ranked {}
   foreach tap $taps {
     lassign $tap net x y arrival
     set distance [expr {double(abs($x - $branch_x) + abs($y - $branch_y)) / $dbu}]
     set cost [expr {$mean - $arrival + $::env(AON_SRAM_BRANCH_PS_PER_UM) * $distance}]
-    if {$arrival + $branch_delay <= $mean && $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_distance $distance
-      set tap_x $x
-      set tap_y $y
+    if {$arrival + $branch_delay + $::env(AON_SRAM_WIRE_PS_PER_UM) * $distance <= $mean} {
+      lappend ranked [list $cost $net $x $y $distance]
     }
   }
-  if {$best eq "NULL"} {
+  if {![llength $ranked]} {
     error "Clock tree: no tree buffer is early enough for the SRAM branch $branch_index"
+  }
+  set name "sram_branch_$branch_index"
+  set best "NULL"
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $::env(AON_SRAM_CLOCK_TRIES)-1] {
+    lassign $candidate cost net x y distance
+    build_chain $name $net $x $y $buffer 0
+    set gap [branch_gap $macro_names $mean]
+    if {$best eq "NULL" || $gap < $bare_gap} {
+      lassign [list $net $x $y $distance $gap] best tap_x tap_y best_distance bare_gap
+    }
+    if {$gap <= 0} {
+      break
+    }
   }
 
   # Size the chain from the delay of two buffers, then try its neighbours
-  set name "sram_branch_$branch_index"
-  build_chain $name $best $tap_x $tap_y $buffer 0
-  set bare_gap [branch_gap $macro_names $mean]
   build_chain $name $best $tap_x $tap_y $buffer 2
   set stage_delay [expr {max(1.0, ([branch_gap $macro_names $mean] - $bare_gap) / 2)}]
   set guess [expr {max(0, round(-$bare_gap / $stage_delay))}]

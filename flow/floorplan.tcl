@@ -28,6 +28,17 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
 
+# Keep the frozen outline where one is set. The netlist's area then only has
+# to stay within half a point of the utilization target.
+if {[info exists ::env(AON_CORE_SIZE_UM)] && $::env(AON_CORE_SIZE_UM) ne ""} {
+  lassign $::env(AON_CORE_SIZE_UM) core_width core_height
+  set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($frozen_utilization - $utilization) > 0.005} {
+    error [format "Outline: the netlist fills %.2f%% of the frozen core, not %.0f%%" \
+      [expr {100.0 * $frozen_utilization}] [expr {100.0 * $utilization}]]
+  }
+}
+
 # Keep a margin of 2.16 um, a whole number of rows and of M4 tracks
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
