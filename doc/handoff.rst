@@ -127,38 +127,58 @@ extraction, with the project's constraints less the port drivers, in a
 session of the router for each corner with that corner's libraries alone.
 They contain no port driver or load of your top level.
 
-The clock figures come from the sign-off run of the release, the others
+The clock figures come from the sign-off run of release 1.1, the others
 from its views, read at zero clock slew and the lightest load as the worse
 edge.
 
 ==================================  ==========  ==========  ==========
 Figure, base revision               SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           311.3 ps    224.4 ps    174.8 ps
+Mean clock arrival at the           305.2 ps    220.0 ps    171.4 ps
 registers
-Port registers, furthest from the   17.9 ps     11.1 ps     7.8 ps
+Port registers, furthest from the   13.8 ps     12.8 ps     12.1 ps
 mean
-``leg_valid`` clock to output       447.5 ps    316.6 ps    241.5 ps
-``leg_data[0]`` clock to output     483.9 ps    341.2 ps    258.8 ps
-``ev_data[0]`` setup, hold          -126.7,     -92.7,      -75.6,
-                                    230.3 ps    161.0 ps    126.3 ps
-Minimum period                      1,184.6 ps  916.2 ps    790.4 ps
+``leg_valid`` clock to output       457.0 ps    323.4 ps    246.4 ps
+``leg_data[0]`` clock to output     461.0 ps    325.8 ps    248.6 ps
+``ev_data[0]`` setup, hold          -114.8,     -91.4,      -76.1,
+                                    209.1 ps    154.3 ps    123.7 ps
+Minimum period                      1,158.6 ps  906.6 ps    785.3 ps
 ==================================  ==========  ==========  ==========
 
 The late change has the same clock figures within 0.1 ps. Its leg outputs
 are later, because their wires run 60 um further: ``leg_valid`` gives
-466.0, 330.3 and 252.3 ps, and ``leg_data[0]`` 508.1, 359.2 and 273.8 ps at
-SS, TT and FF.
+481.2, 340.6 and 260.0 ps, and ``leg_data[0]`` 491.4, 347.1 and 264.4 ps at SS, TT and FF.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 has the same ports, pins, outline, power grid, port budgets and
+file names as release 1.0, and the same function at the ports. You replace
+every view of a revision at once.
+
+* Each SRAM's clock is gated when the macro is not accessed, so the block
+  takes 43.4 mW at the workload in place of 65.2 mW. The saving rests on
+  the SRAM views and is an estimate.
+* The clock reaches the registers 6.1 ps earlier at SS (305.2 against
+  311.3 ps), 4.4 ps earlier at TT and 3.4 ps earlier at FF, so your tree
+  must balance against the new Liberty views.
+* Clock to output is 9.5 ps later on ``leg_valid`` and 22.9 ps earlier on
+  ``leg_data[0]`` at SS, and input hold on ``ev_data[0]`` is 21.2 ps
+  smaller at SS, 6.7 at TT and 2.6 at FF. Read every figure from the new
+  views.
+* The scan chains hold the same flops in a new order, which follows the
+  clock tree. Scan patterns must be generated again from the new netlist.
 
 Power
 -----
 
-The block's supply pins are its M8 straps, which run east to west every
-21.6 um for each rail. Sign-off fed the grid only where your M9
+The block takes 43.4 mW at the workload, of which 32 mW is the twelve
+macros' own figure from the specification (Power). The block's supply pins
+are its M8 straps, which run east to west every 21.6 um for each rail. Sign-off fed the grid only where your M9
 straps are taken to cross them: one M9 strap for each rail every 43.2 um,
 with VSS half a pitch from VDD. The chip's power plan must confirm that
 pitch or a finer one. A coarser M9 grid raises the block's IR drop above the
-1.62% of the worse rail that sign-off measured.
+1.11% of the worse rail that sign-off measured.
 
 Estimates
 ---------
@@ -169,7 +189,9 @@ on them and are estimates:
 * every timing path into or out of an SRAM, which the constraints derate by
   10% at every corner, in the views as in sign-off,
 * the SRAMs' power, taken as 3 mW for each 256x128 and 1 mW for each
-  256x32, and so their share of the block's power and of the IR drop.
+  256x32, and so their share of the block's power and of the IR drop,
+* the power that gating the SRAM clocks saves, since the views charge
+  clock-pin power on every edge whatever ``ce_in`` is.
 
 Resets and links
 ----------------
@@ -187,10 +209,13 @@ What was not checked
 
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
   windows of each revision, and the rest were not run. In those windows
-  about 69,000 markers of 13 rules that stock blocks also break were not
+  about 68,600 markers of 15 rules that stock blocks also break were not
   judged.
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
+* A macro that is not clocked keeps its read data, where its model makes
+  the data unknown, so the bench can no longer show a read of stale data.
+  The RTL was traced by hand (Calamander-AON design review, R18).
 * Timing was signed off on the block alone. Flat timing with your top level
   was not run.
 * The power feed pitch is an assumption, as given under Power.

@@ -5,65 +5,71 @@ Clean rebuild of both revisions
 the base layout to GDS, the late-change ECO on a copy of the routed base
 database, the whole sign-off of variants ``base`` and ``eco``, the own
 checks of each routed layout, the proof of the ECO against the frozen base
-netlist, and the hand-off views of both revisions. It ran twice from a
-fresh clone with ``build/`` pointing at an empty folder, at 8 threads for
+netlist, and the hand-off views of both revisions. Each release ran it from
+a fresh clone with ``build/`` pointing at an empty folder, at 8 threads for
 the layout and the sign-off and 4 for synthesis and the views.
 
-The release run is the record. It ran on commit ``0315b95`` with the
+The release 1.1 run is the record. It ran on commit ``908c897`` with the
 sign-off in release mode, which fails on any pending item::
 
    make signoff SIGNOFF_FLAGS=--release
 
 It ended ``signoff-summary: both revisions SIGNOFF PASS and every own check
-passed`` after 1,481 s. Two earlier runs passed in the same way. The first,
-on commit ``7b8812f`` before the bench checked the status record figure,
-took 1,746 s with its sign-off outside release mode. The second, on commit
-``122c0dd`` in release mode, took 1,568 s. Its summary quoted the progress
-lines of the equivalence targets, which then carried the checker's name, so
-those lines were relabelled by target and the run was made again. The
-figures of the three runs are the same.
+passed`` after 1,824 s. Every figure that the record check holds came out as
+the development runs of commit ``76822c8`` had recorded it, so none moved. The figures of release 1.0 come from its own release run on commit
+``0315b95``, which took 1,481 s. Two earlier runs of release 1.0 passed in
+the same way. The first, on commit ``7b8812f`` before the bench checked the
+status record figure, took 1,746 s with its sign-off outside release mode.
+The second, on commit ``122c0dd`` in release mode, took 1,568 s. Its
+summary quoted the progress lines of the equivalence targets, which then
+carried the checker's name, so those lines were relabelled by target and
+the run was made again. The figures of the three release 1.0 runs are the
+same.
 
 Stages
 ------
 
-================  ==============  ==============  ==============
-Step              ``0315b95``     ``122c0dd``     ``7b8812f``
-================  ==============  ==============  ==============
-synthesis         29 s            38 s            48 s
-base-layout       83 s            96 s            104 s
-eco-layout        14 s            14 s            15 s
-signoff-base      624 s           687 s           713 s
-signoff-eco       637 s           626 s           756 s
-base-checks       30 s            32 s            33 s
-eco-checks        36 s            42 s            45 s
-handoff           27 s            33 s            32 s
-================  ==============  ==============  ==============
+================  ==============  ==============  ==============  ==============
+Step              ``908c897``     ``0315b95``     ``122c0dd``     ``7b8812f``
+================  ==============  ==============  ==============  ==============
+synthesis         35 s            29 s            38 s            48 s
+base-layout       71 s            83 s            96 s            104 s
+eco-layout        14 s            14 s            14 s            15 s
+signoff-base      737 s           624 s           687 s           713 s
+signoff-eco       828 s           637 s           626 s           756 s
+base-checks       45 s            30 s            32 s            33 s
+eco-checks        58 s            36 s            42 s            45 s
+handoff           36 s            27 s            33 s            32 s
+================  ==============  ==============  ==============  ==============
 
 Synthesis includes its proof against the RTL and the cell report. In the
-first run two bench and mutant runs of other work shared the machine with
-the sign-off steps, and in the second the writing of these records, so
-their times are longer.
+``7b8812f`` run two bench and mutant runs of other work shared the machine
+with the sign-off steps, in the ``122c0dd`` run the writing of these
+records, and in the ``908c897`` run the CI run of the same commit, so their
+times are longer.
 
 Verdicts
 --------
 
-The sign-off reports of the release run end as follows.
+The sign-off reports of the release 1.1 run end as follows.
 
 .. code-block:: text
 
-   PASS  goals        4 of 4 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-   PASS  goals        4 of 4 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 157 s
+   PASS  goals        6 of 6 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both reports carry ``"release": true``. Every check of the command ran in
 both, and none failed. The goals include the die area of at most
-39,711 um2, which both revisions meet at 39,710.7 um2. The ECO's frozen
-check found 0 changes in logic, ports, pins, pin order, outline, clock tree
-and placement, the leg link's pins excepted.
+39,711 um2, met at 39,710.7 um2, the power of at most 48 mW, met at 43.4
+and 43.5 mW, and the standard-cell area of at most 6,500 um2, met at
+6,370.8 um2. The ECO's frozen check found 0 changes in logic, ports, pins,
+pin order, outline, clock tree and placement, the leg link's pins excepted.
 
 Own checks
 ----------
@@ -73,63 +79,65 @@ Own checks
    base-checks:
      Every item passed
      scan: PASS: 8 chains, 7412 flops
-     xprop: PASS: gates in 0 s
-     standard_cells 46660
-     slvt_share 0.082 limit 0.35 PASS
+     xprop: PASS: gates in 1 s
+     standard_cells 42426
+     slvt_share 0.147 limit 0.35 PASS
+     hold_cells 1270 limit 2000 PASS
      equiv-layout: PASS
    eco-checks:
      Every item passed
      scan: PASS: 8 chains, 7412 flops
-     xprop: PASS: gates in 0 s
-     standard_cells 46660
-     slvt_share 0.082 limit 0.35 PASS
+     xprop: PASS: gates in 1 s
+     standard_cells 42426
+     slvt_share 0.147 limit 0.35 PASS
+     hold_cells 1270
      equiv-layout: PASS
      equiv-layouts: PASS
 
 The first line of each is the floorplan and scan target check of the final
-DEF, the late change's with 10 um left below the moved leg link. Then come
-the scan shift through all eight chains, the four-state reset and traffic
-check of the layout netlist, the cell report, the proof of the layout
-against the RTL and, for the late change, the proof against the frozen base
-layout with the scan chains included. The hand-off step wrote and checked
-the views of both revisions, each against its own final DEF and port
-budgets (``check_views: PASS`` twice).
+DEF, the late change's with 10 um left below the moved leg link, on the
+chains as stitched by clock leaf. Then come the scan shift through all
+eight chains, the four-state reset and traffic check of the layout
+netlist, the cell report with its hold-repair cells, the proof of the
+layout against the RTL and, for the late change, the proof against the
+frozen base layout with the scan chains included. The hand-off step wrote
+and checked the views of both revisions, each against its own final DEF
+and port budgets (``check_views: PASS`` twice).
 
 Figures
 -------
 
 The record check compared every main figure with ``runs/signoff.csv`` and
-found all within its bound. The layout figures came out exactly as
-recorded for the earlier step-by-step runs, because the flow repeats at a
-fixed thread count. Only the bench changed, and the new figure
-``bench_status_cycles`` had been recorded before the run.
+found all within its bound. The layout figures came out exactly as the
+development runs of commit ``76822c8`` had recorded them, because the flow
+repeats at a fixed thread count.
 
-===============================  ==================  ==================
-Figure                           Base                Late change
-===============================  ==================  ==================
-Setup slack, func, SS / TT / FF  +71.2 / +333.9 /    +71.2 / +333.9 /
-                                 +459.6 ps           +433.6 ps
-Hold slack, func, SS / TT / FF   +35.3 / +21.5 /     +35.3 / +21.5 /
-                                 +13.4 ps            +13.4 ps
-Port registers from the mean,    17.9 ps             17.9 ps
+===============================  ==================  ==================  ==================
+Figure                           1.1 base            1.1 late change     1.0 base
+===============================  ==================  ==================  ==================
+Setup slack, func, SS / TT / FF  +91.8 / +343.8 /    +91.8 / +335.2 /    +71.2 / +333.9 /
+                                 +465.1 ps           +407.4 ps           +459.6 ps
+Hold slack, func, SS / TT / FF   +37.0 / +22.1 /     +37.0 / +21.7 /     +35.3 / +21.5 /
+                                 +10.2 ps            +10.0 ps            +13.4 ps
+Port registers from the mean,    13.8 ps             13.8 ps             17.9 ps
 SS
-IR drop, VDD / VSS               1.62% / 0.73%       1.62% / 0.73%
-Power, workload at TT            65.2 mW             65.2 mW
-Wire length                      475,500 um          482,320 um
-Mutants caught, all / control    29 of 30, 20 of 20  29 of 30, 20 of 20
-Line and branch coverage         99.54%, 99.49%      99.54%, 99.49%
-Bench figures                    1.997, 1.000, 8,    1.997, 1.000, 8,
-                                 25 phases exact     25 phases exact
-===============================  ==================  ==================
+IR drop, VDD / VSS               1.11% / 0.49%       1.11% / 0.49%       1.62% / 0.73%
+Power, workload at TT            43.4 mW             43.5 mW             65.2 mW
+Standard-cell area               6,370.8 um2         6,370.8 um2         6,743.9 um2
+Wire length                      479,670 um          486,600 um          475,500 um
+Mutants caught, all / control    29 of 30, 20 of 20  29 of 30, 20 of 20  29 of 30, 20 of 20
+Line and branch coverage         99.54%, 99.49%      99.54%, 99.49%      99.54%, 99.49%
+Bench figures                    1.997, 1.000, 8,    1.997, 1.000, 8,    1.997, 1.000, 8,
+                                 25 phases exact     25 phases exact     25 phases exact
+===============================  ==================  ==================  ==================
 
 The late change's fast setup slack is lower because its worst fast path is
-now an event input at 625 ps (``ev_data[4]`` to
-``u_event_in.capture_data[4]``).
+an event input at 625 ps (``ev_valid`` to ``u_event_in.capture_valid``).
 
 Not run or not judged
 ---------------------
 
 The DRC deck ran on 84 of the die's 420 windows in each revision, and the
-13 rules that stock blocks also break were not judged (69,174 markers in
-the base revision, 69,216 in the late change). The SRAMs were taken as
+15 rules that stock blocks also break were not judged (68,602 markers in
+the base revision, 68,649 in the late change). The SRAMs were taken as
 black boxes with their LEF pins.

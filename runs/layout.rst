@@ -1,6 +1,9 @@
 Layout
 ======
 
+This record is of release 1.0's flow. Release 1.1 changed the SRAM clocks,
+the scan order and the hold repair, as ``runs/recovery.rst`` records.
+
 The layout flow takes the placed block through scan stitching, the clock
 tree, timing repair on the tree, global and detailed routing and fill to the
 final DEF and the merged GDS. The sign-off command then judges that layout as

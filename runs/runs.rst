@@ -26,11 +26,19 @@ Clean rebuild, both    ``7b8812f``  sign-off      +71.2      0         +13.4    
 Release trial, both    ``122c0dd``  sign-off      +71.2      0         +13.4      0           0    both revisions PASS, 1,568 s
 Release, base          ``0315b95``  sign-off      +71.2      0         +13.4      0           0    46,660 cells, 6,744 um2, PASS
 Release, late change   ``0315b95``  ECO sign-off  +71.2      0         +13.4      0           0    0 cells changed, PASS
+Root branch, trial     .            final         +19.2      0         +13.2      0           0    4,729 hold buffers
+Level 2 branch         ``0d60937``  sign-off (4)  +56.9      0         +13.0      .           .    43.3 mW, 4,688 hold buffers
+Scan order by leaf     ``8abe07d``  sign-off      +56.4      0         +13.1      0           0    6,324.0 um2, record failed
+Outline kept, trial    .            final         +46.4      0         +10.1      0           0    3,586 hold buffers
+Setup margin 45        ``76822c8``  sign-off      +91.8      0         +10.2      0           0    6,370.8 um2, 43.4 mW, PASS
+Release 1.1, both      ``908c897``  sign-off      +91.8      0         +10.0      0           0    both revisions PASS, 1,824 s
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
 placement runs use ideal clocks, and their overflow comes from a trial
 global route outside the flow. The clock tree and route rows are the flow's
 own figures, and the sign-off rows the sign-off command's, on extracted
-parasitics. The last four rows are whole
+parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
+checks. The rows from the clean rebuild to release 1.0, and release 1.1,
+are whole
 ``make signoff`` runs from a fresh clone (``runs/clean_run.rst``).
