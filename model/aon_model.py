@@ -7,6 +7,9 @@ SERIES = 128
 STORE_ENTRIES = 512
 STAMP_MASK = (1 << 22) - 1
 
+# Largest size of an add, or None where every size from 1 is taken
+MAX_ADD_SIZE = None
+
 # Packet types
 EVENT_TYPE = 0b01
 ADD = 1
@@ -194,10 +197,13 @@ class Entry:
 class AonModel:
     """Processes packets one at a time in acceptance order and returns the records."""
 
-    def __init__(self, levels=32):
+    def __init__(self, levels=32, max_size=MAX_ADD_SIZE):
         if levels % 4 or not 24 <= levels <= 32:
             raise ValueError(f"LEVELS must be a multiple of 4 from 24 to 32, not {levels}")
+        if max_size is not None and not 1 <= max_size <= 0xFFFFFFFF:
+            raise ValueError(f"the largest add size must lie from 1 to 2**32 - 1, not {max_size}")
         self.levels = levels
+        self.max_size = max_size
         self.reset()
 
     def reset(self):
@@ -340,7 +346,8 @@ class AonModel:
         side = fields["side"]
 
         # Reject malformed adds
-        if fields["size"] == 0:
+        too_large = self.max_size is not None and fields["size"] > self.max_size
+        if fields["size"] == 0 or too_large:
             return [self._order_status(fields, BAD_SIZE)]
         if fields["limit"] >= self.levels:
             return [self._order_status(fields, BAD_LIMIT)]
@@ -417,9 +424,9 @@ def partition_record_edge(accepted, walk_accepted, walk):
     return max(accepted + STATUS_CYCLES, drained)
 
 
-def replay(stim_lines, levels=32):
+def replay(stim_lines, levels=32, max_size=MAX_ADD_SIZE):
     """Give the expected record lines of a stimulus file's lines."""
-    model = AonModel(levels)
+    model = AonModel(levels, max_size)
     lines = []
     for line in stim_lines:
         words = line.split()

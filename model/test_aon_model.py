@@ -246,6 +246,71 @@ def test_bad_size_and_bad_limit():
     assert model.free_entries() == 511
 
 
+# Largest add size of the fix revisions
+
+FIX_MAX = (1 << 24) - 1
+
+
+def test_largest_size_rests_and_fires():
+    model = AonModel(max_size=FIX_MAX)
+    assert model.order(add(60, BUY, 2, FIX_MAX, 1)) == []
+    assert model.resting(60, BUY) == [(1, FIX_MAX, 2)]
+    assert model.event(event(60, ASK, 1, FIX_MAX, sequence=4)) == [
+        leg(60, BUY, 1, FIX_MAX, 1, 0, 1, stamp=4)]
+
+    # Fire at once on a row deep enough
+    model.event(event(61, BID, 0, 0x7FFFFFFF, sequence=5))
+    assert model.order(add(61, SELL, 0, FIX_MAX, 2)) == [leg(61, SELL, 0, FIX_MAX, 2, 0, 1, stamp=5)]
+    assert model.depth(61, BID)[0] == 0x7FFFFFFF - FIX_MAX
+
+
+def test_sizes_above_the_largest_are_rejected():
+    model = AonModel(max_size=FIX_MAX)
+    model.event(event(62, ASK, 0, 0x7FFFFFFF, sequence=6))
+    for size in (FIX_MAX + 1, 1 << 25, 0x80000000, 0xFFFFFFFF):
+        assert model.order(add(62, BUY, 3, size, 7)) == [status(4, 62, BUY, 3, size, 7, stamp=6)]
+        assert model.last_walk == []
+    assert model.order(add(62, BUY, 3, 0, 8)) == [status(4, 62, BUY, 3, 0, 8, stamp=6)]
+    assert model.depth(62, ASK) == [0x7FFFFFFF] * 32
+    assert model.free_entries() == 512
+
+
+def test_size_check_comes_before_limit_check():
+    model = AonModel(levels=24, max_size=FIX_MAX)
+    assert model.order(add(1, BUY, 24, FIX_MAX + 1, 1)) == [status(4, 1, BUY, 24, FIX_MAX + 1, 1)]
+    assert model.order(add(1, BUY, 31, 0xFFFFFFFF, 2)) == [status(4, 1, BUY, 31, 0xFFFFFFFF, 2)]
+    assert model.order(add(1, BUY, 24, FIX_MAX, 3)) == [status(5, 1, BUY, 24, FIX_MAX, 3)]
+    assert model.order(add(1, BUY, 23, FIX_MAX + 1, 4)) == [status(4, 1, BUY, 23, FIX_MAX + 1, 4)]
+    assert model.order(add(1, BUY, 23, FIX_MAX, 5)) == []
+    assert model.resting(1, BUY) == [(5, FIX_MAX, 23)]
+
+
+def test_largest_size_leaves_other_packets_alone():
+    model = AonModel(max_size=FIX_MAX)
+    model.order(set_partition(0xFFFFFFFF))
+    assert model.partition == 31
+    model.order(add(63, SELL, 0, 9, 1))
+    packet = order_packet(aon.CANCEL, 63, SELL, 0, 0xFFFFFFFF, 1)
+    assert model.order(packet) == [status(2, 63, SELL, 0, 9, 1, partition=31)]
+    packet = order_packet(aon.HALT, 63, SELL, 0, 0xFFFFFFFF, 0)
+    assert model.order(packet) == []
+    assert model.halted[63]
+
+
+def test_released_rule_has_no_largest_size(model):
+    assert aon.MAX_ADD_SIZE is None
+    assert model.order(add(64, BUY, 0, FIX_MAX + 1, 1)) == []
+    assert model.order(add(64, BUY, 0, 0xFFFFFFFF, 2)) == []
+    assert model.resting(64, BUY) == [(1, FIX_MAX + 1, 0), (2, 0xFFFFFFFF, 0)]
+
+
+def test_largest_size_parameter():
+    assert AonModel(max_size=1).order(add(0, BUY, 0, 2, 1)) == [status(4, 0, BUY, 0, 2, 1)]
+    for max_size in (0, 1 << 32):
+        with pytest.raises(ValueError):
+            AonModel(max_size=max_size)
+
+
 def test_bad_order_types(model):
     for kind in (0, 3, 7):
         packet = order_packet(kind, 127, SELL, 31, 0xFFFFFFFF, 0xFFFFFFFFFFFF)
@@ -407,6 +472,12 @@ def test_replay():
         "R",
         f"{status(3, 1, BUY, 0, 0, 1):032x}",
     ]
+
+
+def test_replay_with_largest_size():
+    stim = [f"O {add(1, BUY, 0, FIX_MAX + 1, 1):024x}"]
+    assert aon.replay(stim) == []
+    assert aon.replay(stim, max_size=FIX_MAX) == [f"{status(4, 1, BUY, 0, FIX_MAX + 1, 1):032x}"]
 
 
 # Port timing
