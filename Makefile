@@ -120,14 +120,17 @@ eco-checks: $(ECO_DEF) $(FINAL_DEF)
 CHECKS_WORK ?= build/checks_base
 LEG_FREE_UM ?=
 HOLD_LIMIT ?=
+SPARE_AREA_LIMIT_PCT ?= 1.5
+SPARE_REACH_UM ?= 25
 
 layout-checks: $(LAYOUT_DEF)
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) flow/config.mk \
-	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM))
+	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM)) --spare-reach-um $(SPARE_REACH_UM)
 	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
 	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop
 	python3 scripts/cell_report.py $(CHECKS_WORK)/scan_shift/placed.v --liberty $(LAYOUT_LIBS) \
-	    $(if $(HOLD_LIMIT),--hold-limit $(HOLD_LIMIT)) --out $(CHECKS_WORK)/cells.txt
+	    $(if $(HOLD_LIMIT),--hold-limit $(HOLD_LIMIT)) \
+	    $(if $(SPARE_AREA_LIMIT_PCT),--spare-area-limit-pct $(SPARE_AREA_LIMIT_PCT)) --out $(CHECKS_WORK)/cells.txt
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(LAYOUT_DEF)
 
 # Compare the flow's hold estimates with sign-off's at the fast corner,
@@ -147,7 +150,8 @@ hold-compare: $(FINAL_DEF)
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACED_DEF)
-	openroad -python -exit scripts/check_floorplan.py $(PLACED_DEF) $(SYNTH_NETLIST) flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py $(PLACED_DEF) $(SYNTH_NETLIST) flow/config.mk \
+	    --spare-reach-um $(SPARE_REACH_UM)
 
 # Judge the constraints and taps on the placed design
 early: $(PLACED_DEF)

@@ -40,6 +40,12 @@ def read_instances(netlist):
 
 
 PHYSICAL = r"(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_"
+SPARE = re.compile(r"spare_g(\d+)_(\w+)$")
+SPARE_KINDS = {"inv0": "INVx1_ASAP7_75t_L", "inv1": "INVx1_ASAP7_75t_L", "buf0": "BUFx2_ASAP7_75t_L",
+               "nand0": "NAND2x1_ASAP7_75t_L", "nand1": "NAND2x1_ASAP7_75t_L",
+               "nor0": "NOR2x1_ASAP7_75t_L", "nor1": "NOR2x1_ASAP7_75t_L", "aoi0": "AOI21x1_ASAP7_75t_L",
+               "oai0": "OAI21x1_ASAP7_75t_L", "xor0": "XOR2x1_ASAP7_75t_L", "flop0": "SDFHx1_ASAP7_75t_L",
+               "tie": "TIELOx1_ASAP7_75t_L"}
 
 
 def flavour(cell):
@@ -63,6 +69,9 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=0.35, help="largest share of SLVT standard cells")
     parser.add_argument("--hold-limit", type=int,
                         help="largest number of hold-repair cells, the instances named hold*")
+    parser.add_argument("--spare-area-limit-pct", type=float,
+                        help="largest share of the standard-cell area in spare cells, the instances named spare_*,"
+                             " in percent; also fails when the netlist holds no spare cell")
     parser.add_argument("--out", help="file for the report as well as standard output")
     args = parser.parse_args()
 
@@ -119,6 +128,42 @@ def main():
         lines.append(f"hold_cells {len(hold_cells)} limit {args.hold_limit} {hold_verdict}")
         if hold_verdict == "FAIL":
             verdict = "FAIL"
+
+    # Count the spare cells and their groups
+    spares = {name: cell for name, cell in names.items() if name.startswith("spare_")}
+    spare_mix = Counter(spares.values())
+    spare_area = sum(areas[cell] for cell in spares.values())
+    spare_pct = 100 * spare_area / standard_area if standard_area else 0.0
+    groups = {}
+    strays = []
+    for name, cell in spares.items():
+        match = SPARE.match(name)
+        if match and SPARE_KINDS.get(match.group(2)) == cell:
+            groups.setdefault(match.group(1), set()).add(match.group(2))
+        else:
+            strays.append(name)
+    lines.append(f"spare_cells {len(spares)}")
+    lines.append(f"spare_cell_area_um2 {spare_area:.1f}")
+    if args.spare_area_limit_pct is None:
+        lines.append(f"spare_area_pct {spare_pct:.3f}")
+    else:
+        spare_verdict = "PASS" if spares and spare_pct <= args.spare_area_limit_pct else "FAIL"
+        lines.append(f"spare_area_pct {spare_pct:.3f} limit {args.spare_area_limit_pct:.2f} {spare_verdict}")
+        if not spares:
+            print("cell_report: FAIL the netlist holds no spare cell", file=sys.stderr)
+        if spare_verdict == "FAIL":
+            verdict = "FAIL"
+    lines += [f"spare_{cell} {count}" for cell, count in sorted(spare_mix.items())]
+
+    # Check that every group holds each kind of spare
+    incomplete = [f"g{group} lacks {','.join(sorted(set(SPARE_KINDS) - kinds))}"
+                  for group, kinds in sorted(groups.items()) if kinds != set(SPARE_KINDS)]
+    group_verdict = "PASS" if not incomplete and not strays else "FAIL"
+    lines.append(f"spare_groups {len(groups)} incomplete {len(incomplete)} unexpected {len(strays)} {group_verdict}")
+    for problem in incomplete[:5] + [f"{name} {spares[name]} fits no group" for name in sorted(strays)[:5]]:
+        print(f"cell_report: FAIL spare group {problem}", file=sys.stderr)
+    if group_verdict == "FAIL":
+        verdict = "FAIL"
 
     report = "\n".join(lines) + "\n"
     print(report, end="")

@@ -8,6 +8,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -23,6 +24,7 @@ LEG_MOVE_UM = 60.0
 CHAIN_COUNT = 8
 TOP_SIGNAL_LAYER = "M7"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SPARE_REACH_UM = 25.0
 
 failures = []
 
@@ -370,6 +372,35 @@ def check_scan(block):
     report("chain ends", not bad_ends, f"chains ending on the reset synchronizer: {bad_ends}")
 
 
+def check_spares(block, dbu, reach_um):
+    # Bound each spare group and collect the standard cells
+    groups = {}
+    cells = []
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        match = re.match(r"spare_g(\d+)_", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(box)
+        elif inst.getMaster().getType() == "CORE" and inst.isPlaced() and not inst.getName().startswith("spare_"):
+            cells.append((inst.getName(), (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    if not groups or not cells:
+        report("spare reach", False, f"{len(groups)} spare groups and {len(cells)} placed standard cells")
+        return
+
+    # Find the cell farthest from its nearest group centre
+    centres = [((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2) for boxes in groups.values()]
+    farthest, farthest_cell = -1.0, None
+    for name, x, y in cells:
+        nearest = min(math.hypot(x - centre_x, y - centre_y) for centre_x, centre_y in centres)
+        if nearest > farthest:
+            farthest, farthest_cell = nearest, (name, x, y)
+    name, x, y = farthest_cell
+    report("spare reach", farthest / dbu <= reach_um,
+           f"{len(cells)} standard cells within {farthest / dbu:.3f} um of one of {len(groups)} spare group"
+           f" centres, farthest {plain(name)} at ({x / dbu:.3f}, {y / dbu:.3f}) um, limit {reach_um:g} um")
+
+
 def check_layers(block, settings):
     low = settings.get("MIN_ROUTING_LAYER")
     high = settings.get("MAX_ROUTING_LAYER")
@@ -399,6 +430,8 @@ def main():
     parser.add_argument("config")
     parser.add_argument("--leg-free-um", type=float, default=LEG_MOVE_UM + CORNER_KEEPOUT_UM,
                         help="free span of the west edge below the leg link")
+    parser.add_argument("--spare-reach-um", type=float, default=SPARE_REACH_UM,
+                        help="largest distance from a standard cell to the centre of its nearest spare group")
     arguments = parser.parse_args(sys.argv[1:])
     placed_def, netlist, config = arguments.placed_def, arguments.netlist, arguments.config
     settings = read_settings(config)
@@ -410,6 +443,7 @@ def main():
     check_pins(block, dbu, arguments.leg_free_um)
     check_macros(block, dbu, settings)
     check_scan(block)
+    check_spares(block, dbu, arguments.spare_reach_um)
     check_layers(block, settings)
 
     print(f"{len(failures)} items failed" if failures else "Every item passed")
