@@ -197,7 +197,45 @@ scan-shift: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF)
 
 # Test command of the project
-ci: tools-check model-test function xprop synth equiv cells ci-flow place check early xprop-gates scan-shift equiv-placed
+ci: tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check early \
+	xprop-gates scan-shift equiv-placed
+
+# Fix revisions. Their largest add size is a patch that applies to a copy of
+# the RTL and the model, so that the frozen sources still rebuild the base.
+FIX_WORK := build/fix
+FIX_SOURCE := $(FIX_WORK)/source
+FIX_STAMP := $(FIX_SOURCE)/patched
+FIX_PATCH := eco/order_size.patch
+FIX_DESIGN := eco/design_fix.json
+FIX_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FIX_DESIGN)'))['files']))")
+
+.PHONY: fix-source fix-synth fix-model-test fix-function
+
+fix-source: $(FIX_STAMP)
+
+# Try the patch first, so that a patch that does not apply leaves no copy
+$(FIX_STAMP): $(FIX_PATCH) $(wildcard rtl/*.sv model/*.py)
+	@rm -rf $(FIX_SOURCE)
+	@mkdir -p $(FIX_SOURCE)
+	cp -r rtl model $(FIX_SOURCE)/
+	@rm -rf $(FIX_SOURCE)/model/__pycache__
+	@patch -p1 --dry-run --forward --force --fuzz=0 -d $(FIX_SOURCE) <$(FIX_PATCH) >$(FIX_WORK)/patch.log 2>&1 \
+	    || { cat $(FIX_WORK)/patch.log; rm -rf $(FIX_SOURCE); \
+	         echo "fix-source: FAIL, $(FIX_PATCH) does not apply to rtl/ and model/"; exit 1; }
+	patch -p1 --forward --force --fuzz=0 -d $(FIX_SOURCE) <$(FIX_PATCH)
+	@touch $@
+
+# Synthesize the patched copy as the base is synthesized, and prove it
+fix-synth: $(FIX_STAMP)
+	$(MAKE) --no-print-directory synth equiv cells SYNTH_DIR=$(FIX_WORK)/synth SYNTH_RTL="$(FIX_RTL)"
+
+# Check the fix cases against the patched copy's model at its own default
+fix-model-test: $(FIX_STAMP)
+	python3 tests/gen_cases.py --check --model $(FIX_SOURCE)/model --out tests/cases/fix
+
+fix-function: $(FIX_STAMP)
+	signoff run signoff/aon_matcher.toml -D variant=fix -D design=$(FIX_DESIGN) \
+	    --only lock,design,bench,coverage,mutants -j 4 --out build/ci/fix_function
 
 # Prove the placed layout equal to the RTL
 equiv-placed: $(PLACED_DEF)

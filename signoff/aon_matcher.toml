@@ -1,9 +1,12 @@
 include = ["signoff/aon_matcher.limits.toml", "signoff/$variant.toml"]
 name = "aon_matcher-$variant"
-design = "design.json"
+design = "$design"
 
+# The fix revisions take their design file with -D design=eco/design_fix.json,
+# since an included file cannot override this one
 [vars]
 variant = "base"
+design = "design.json"
 
 # Feed the M8 straps only where the chip's M9 straps cross them. The chip is
 # taken to run each rail on M9 every 43.2 um, twice the block's M8 pitch, VSS
