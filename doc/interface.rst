@@ -117,9 +117,16 @@ Type  Packet          Fields used
 Fields that a packet type does not use are ignored. Types 0, 3 and 7 are
 rejected with ``BAD_ORDER``.
 
-An add is rejected with ``BAD_SIZE`` when its size is 0 and with
-``BAD_LIMIT`` when its limit is at or beyond ``LEVELS``. The size check
-comes first.
+An add is rejected with ``BAD_SIZE`` when its size is one that its
+revision rejects, and with ``BAD_LIMIT`` when its limit is at or beyond
+``LEVELS``. The size check comes first.
+
+=========================  =============================================
+Revision                   Sizes rejected with ``BAD_SIZE``
+=========================  =============================================
+Base and late change       0
+``fix`` and ``eco_fix``    0, and every size above 16,777,215 (2^24 - 1)
+=========================  =============================================
 
 Leg record
 ----------
@@ -174,7 +181,8 @@ Code  Name           Cause                                quantity and level
                      free entry
 2     CANCELLED      A cancel removed a resting order     from the removed entry
 3     NOT_FOUND      A cancel found no resting order      zero
-4     BAD_SIZE       An add with size 0                   from the packet
+4     BAD_SIZE       An add with a size that its          from the packet
+                     revision rejects
 5     BAD_LIMIT      An add with limit at or beyond       from the packet
                      ``LEVELS``
 6     BAD_ORDER      An order packet of an unknown type   from the packet
@@ -277,8 +285,8 @@ Two fills of one walk                          Legs of the first fill, then
 A status record and a fill                     In processing order
 An add when the store is full                  Fires if it fits, else
                                                ``STORE_FULL``
-An add with size 0 and limit beyond            ``BAD_SIZE``
-``LEVELS``
+An add with a rejected size and a limit        ``BAD_SIZE``
+beyond ``LEVELS``
 =============================================  ================================
 
 Port timing

@@ -427,3 +427,16 @@ access. In the workload the depth banks are accessed in 23% of the cycles,
 the head-tail-count macro in 18%, the entry macros in 4.5% and the free
 ring in 3.9%. The saving is measured on these views, so it is an estimate
 like every SRAM figure.
+
+Revisions
+---------
+
+The base revision is routed from the RTL, and the late change is an I/O ECO
+of it. Both take every add size from 1 to 2^32 - 1. The revisions ``fix``
+and ``eco_fix`` also reject an add above 16,777,215 (2^24 - 1) with
+``BAD_SIZE``, so the size check becomes ``size == 0`` or ``size[31:24]`` not
+zero. They make that change in metal only, on the routed databases of the
+base revision and the late change, and change nothing else. Their RTL and
+model are the released ones with one patch applied to a copy, so the frozen
+sources still rebuild the base, and their bench cases are generated with the
+same rule.
