@@ -47,6 +47,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_reports.tcl
 
+# Spare cells, added after global placement: groups seeded in tiles of the
+# pitch, then added until every point of the standard-cell area outside the
+# macros' halos, sampled on the grid, has one within reach. The reach leaves
+# 4 um of the 25 um target to the grid and the placer.
+export AON_SPARE_PITCH_UM = 30
+export AON_SPARE_GRID_UM  = 2
+export AON_SPARE_HALO_UM  = $(MACRO_ROWS_HALO_X)
+export AON_SPARE_REACH_UM = 21
+
 # Clock tree
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

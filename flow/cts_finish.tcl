@@ -186,7 +186,14 @@ foreach branch $branches {
     }
   }
   if {![llength $ranked]} {
-    error "Clock tree: no tree buffer is early enough for the SRAM branch $branch_index"
+    set earliest inf
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      set distance [expr {double(abs($x - $branch_x) + abs($y - $branch_y)) / $dbu}]
+      set earliest [expr {min($earliest, $arrival + $branch_delay + $::env(AON_SRAM_WIRE_PS_PER_UM) * $distance)}]
+    }
+    error [format "Clock tree: no tree buffer is early enough for the SRAM branch %d (%d taps, earliest %.1f ps, mean %.1f ps)" \
+      $branch_index [llength $taps] $earliest $mean]
   }
   set name "sram_branch_$branch_index"
   set best "NULL"
@@ -235,6 +242,13 @@ estimate_parasitics -placement
 
 # Order the scan chains by clock leaf
 source $::env(PROJECT_DIR)/flow/scan_order.tcl
+
+# Hold the spare flops again, out of every later repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Report the SRAM clock pins against the registers' mean
 proc report_sram_clocks {} {

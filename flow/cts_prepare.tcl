@@ -31,3 +31,14 @@ foreach inst [$block getInsts] {
   $gate_clock disconnect
 }
 puts "Clock tree: [llength $::sram_clock_gates] SRAM clock gates taken off the clock net"
+
+# Free the spare flops for the tree builder, which stops on a dont_touch
+# sink. The tree finish holds them again once the chains are reordered.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    incr spare_flops
+  }
+}
+puts "Clock tree: $spare_flops spare flops freed for the tree"

@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Add the spare cells first, so that the chains take in their flops
+source $::env(PROJECT_DIR)/flow/spares.tcl
+
 set block [ord::get_db_block]
 set chain_count 8
 set scan_lane_um 2.0
@@ -214,6 +217,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out connect $previous
   puts [format "Scan: chain %d has %d flops, %.0f um from flop to flop, longest hop %.1f um" \
     $chain [llength $order_part] [expr {double($length) / $dbu}] [expr {double($longest_hop) / $dbu}]]
+}
+
+# Keep the spare flops out of repair from here to the clock tree
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # Report constraint gaps once the chains are in
