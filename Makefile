@@ -353,3 +353,44 @@ views-eco: $(ECO_DEF) $(ECO_GDS)
 	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
 	    VIEWS_REVISION=eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
 	    VIEWS_SPEF_DIR=build/signoff_eco/parasitics FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS)
+
+# Metal-only size change, made by one script on copies of the routed base
+# and late-change layouts, each at its own port budgets
+FIX_RESULTS := $(CURDIR)/build/fix_layout/results/asap7/aon_matcher/fix
+FIX_DEF := $(FIX_RESULTS)/6_final.def
+FIX_GDS := $(FIX_RESULTS)/6_final.gds
+ECO_FIX_RESULTS := $(CURDIR)/build/eco_fix_layout/results/asap7/aon_matcher/eco_fix
+ECO_FIX_DEF := $(ECO_FIX_RESULTS)/6_final.def
+ECO_FIX_GDS := $(ECO_FIX_RESULTS)/6_final.gds
+variant_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1)_layout FLOW_VARIANT=$(1) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
+
+# Arguments: start results, variant, port delay in ps
+define size_change
+	@mkdir -p $(CURDIR)/build/$(2)_layout/results/asap7/aon_matcher/$(2)
+	cp $(1)/6_final.odb $(CURDIR)/build/$(2)_layout/results/asap7/aon_matcher/$(2)/5_size_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(CURDIR)/build/$(2)_layout/results/asap7/aon_matcher/$(2)/5_size_start.sdc
+	EVENT_INPUT_DELAY_PS=$(3) LEG_OUTPUT_DELAY_PS=$(3) ECO_START_ODB=5_size_start.odb \
+	    ECO_START_SDC=5_size_start.sdc ECO_SDC=$(CURDIR)/flow/aon_matcher.sdc \
+	    $(call variant_flow,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/eco_size.tcl RUN_LOG_NAME_STEM=5_size >/dev/null \
+	    || { tail -20 build/$(2)_layout/logs/asap7/aon_matcher/$(2)/5_size.log; exit 1; }
+	@grep "^ECO:" build/$(2)_layout/logs/asap7/aon_matcher/$(2)/5_size.log
+endef
+
+.PHONY: fix eco-fix
+
+fix: $(FIX_DEF) $(FIX_GDS)
+
+eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS)
+
+$(FIX_DEF): $(FINAL_DEF) flow/eco_size.tcl
+	$(call size_change,$(FLOW_RESULTS),fix,500)
+
+$(FIX_GDS): $(FIX_DEF)
+	$(call variant_flow,fix) do-gds
+
+$(ECO_FIX_DEF): $(ECO_DEF) flow/eco_size.tcl
+	$(call size_change,$(ECO_RESULTS),eco_fix,625)
+
+$(ECO_FIX_GDS): $(ECO_FIX_DEF)
+	$(call variant_flow,eco_fix) do-gds

@@ -95,5 +95,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export AON_ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export AON_ROUTED_HOLD_MARGIN  = 10
 
+# Metal-only changes: how far from the pins that a patch joins its spares
+# may stand
+export AON_ECO_SPARE_REACH_UM = 30
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_layer_rc.tcl
