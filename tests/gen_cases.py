@@ -265,20 +265,29 @@ def size_bound_traffic(case):
     def rejected(records):
         return codes_of(records) == [aon.BAD_SIZE]
 
+    # Rest an order one above the depth that a fill left beyond its limit, so
+    # that a deduction short by any bit of the size would fire it
+    def one_above(series, side, level):
+        row = case.model.depth(series, taken_side(side))
+        check(row[level] >= 0 and row == sorted(row), f"row of series {series} is not consistent")
+        check(case.add(series, side, level, row[level] + 1) == [], "an order above the depth fired")
+        case.cancel(series, side, case.last_id)
+
     # Rest the largest size, reject the next one up
     traffic(20)
-    check(case.add(40, BUY, 4, largest) == [], "the largest add fired on an empty row")
+    check(case.add(40, BUY, 9, largest) == [], "the largest add fired on an empty row")
     resting = case.last_id
     traffic(10)
-    check(rejected(case.add(40, BUY, 4, largest + 1)), "one above the largest rested")
+    check(rejected(case.add(40, BUY, 9, largest + 1)), "one above the largest rested")
     traffic(10)
     check(codes_of(case.cancel(40, BUY, case.last_id)) == [aon.NOT_FOUND], "a rejected add rests")
 
     # Fire the resting order from an event
     traffic(10)
-    records = case.event(40, ASK, 0, largest - case.model.depth(40, ASK)[4])
+    records = case.event(40, ASK, 0, largest - case.model.depth(40, ASK)[9])
     taken = sum(leg["quantity"] for leg in legs_of(records) if leg["order_id"] == resting)
     check(taken == largest, "the largest resting order did not fire")
+    one_above(40, BUY, 12)
 
     # Reject larger sizes on a deep row, then fire the largest at once
     case.event(41, BID, 0, 2 * largest)
@@ -286,10 +295,11 @@ def size_bound_traffic(case):
     check(rejected(case.add(41, SELL, 0, 0xFFFF_FFFF)), "2**32 - 1 was taken")
     traffic(10)
     check(rejected(case.add(41, SELL, 31, largest + 1)), "one above the largest fired")
-    for _ in range(2):
-        records = case.add(41, SELL, 0, largest)
+    for limit in (0, 10):
+        records = case.add(41, SELL, limit, largest)
         taken = sum(leg["quantity"] for leg in legs_of(records))
         check(taken == largest, "the largest add did not fire")
+    one_above(41, SELL, 4)
     traffic(20)
 
 
