@@ -83,8 +83,10 @@ tools-check:
 	done; echo "tools-check: PASS"
 
 # Prove two layouts equal with scan_en free, the scan outputs included, so
-# that the chains are compared as well as the function
+# that the chains are compared as well as the function. A functional change
+# is proved with scan_en held high instead, where only the chains are seen.
 FROZEN_DEF ?= build/flow/results/asap7/aon_matcher/base/6_final.def
+EQUIV_LAYOUTS_JOB ?= tools/eqcheck_layouts.yaml
 
 equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layouts; \
@@ -101,7 +103,7 @@ equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	    || { tail -20 $$work/reference.log; exit 1; }; \
 	cp $$work/boxes_reference.v.boxes $$work/inputs/boxes.v; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
-	cp tools/eqcheck_layouts.yaml $$work/job.yaml; \
-	echo "equiv-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work"; \
+	cp $(EQUIV_LAYOUTS_JOB) $$work/job.yaml; \
+	echo "equiv-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work with $(EQUIV_LAYOUTS_JOB)"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
 	echo "equiv-layouts: PASS"
