@@ -78,9 +78,10 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Rebuild both revisions from the RTL, sign both off and run every own check.
-# Each step is timed and stops the run on its first failure. A release run
-# passes SIGNOFF_FLAGS=--release, which fails on any pending item.
+# Rebuild the four revisions from the RTL, sign them off and run every own
+# check. Each step is timed and stops the run on its first failure. A
+# release run passes SIGNOFF_FLAGS=--release, which fails on any pending
+# item.
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff_steps
@@ -92,12 +93,19 @@ SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THR
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
 	@$(SIGNOFF_STEP) synthesis $(SUBMAKE) synth equiv cells
+	@$(SIGNOFF_STEP) fix-synthesis $(SUBMAKE) fix-synth
 	@$(SIGNOFF_STEP) base-layout $(SUBMAKE) final
 	@$(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco
+	@$(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix
+	@$(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix
 	@$(SIGNOFF_STEP) signoff-base $(SUBMAKE) signoff-base
 	@$(SIGNOFF_STEP) signoff-eco $(SUBMAKE) signoff-eco
+	@$(SIGNOFF_STEP) signoff-fix $(SUBMAKE) signoff-fix
+	@$(SIGNOFF_STEP) signoff-eco-fix $(SUBMAKE) signoff-eco-fix
 	@$(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks
 	@$(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks
+	@$(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks
+	@$(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks
 	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
 
@@ -266,7 +274,7 @@ views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 .PHONY: views views-eco handoff revision-views
 
 # Views of both revisions
-handoff: views views-eco
+handoff: views views-eco views-fix views-eco-fix
 
 views: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
@@ -394,3 +402,41 @@ $(ECO_FIX_DEF): $(ECO_DEF) flow/eco_size.tcl
 
 $(ECO_FIX_GDS): $(ECO_FIX_DEF)
 	$(call variant_flow,eco_fix) do-gds
+
+.PHONY: signoff-fix signoff-eco-fix fix-checks eco-fix-checks views-fix views-eco-fix
+
+# Run the whole sign-off on each fix revision, with its design file
+signoff-fix: $(FIX_DEF) $(FIX_GDS) fix-synth
+	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -D variant=fix -D design=$(FIX_DESIGN) \
+	    -j $(SIGNOFF_THREADS) --out build/signoff_fix
+
+signoff-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS) fix-synth
+	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -D variant=eco_fix -D design=$(FIX_DESIGN) \
+	    -j $(SIGNOFF_THREADS) --out build/signoff_eco_fix
+
+# Own checks of each fix revision against the changed RTL, and its chains
+# proved against its start layout with scan_en high, where the change
+# cannot be seen
+FIX_CHECKS = SYNTH_DIR=$(FIX_WORK)/synth SYNTH_RTL="$(FIX_RTL)"
+
+fix-checks: $(FIX_DEF) fix-synth
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FIX_DEF) CHECKS_WORK=build/checks_fix HOLD_LIMIT=2000 \
+	    $(FIX_CHECKS)
+	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(FIX_DEF) FROZEN_DEF=$(FINAL_DEF) \
+	    EQUIV_LAYOUTS_JOB=tools/eqcheck_layouts_shift.yaml $(FIX_CHECKS)
+
+eco-fix-checks: $(ECO_FIX_DEF) fix-synth
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(ECO_FIX_DEF) CHECKS_WORK=build/checks_eco_fix \
+	    LEG_FREE_UM=10 $(FIX_CHECKS)
+	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(ECO_FIX_DEF) FROZEN_DEF=$(ECO_DEF) \
+	    EQUIV_LAYOUTS_JOB=tools/eqcheck_layouts_shift.yaml $(FIX_CHECKS)
+
+# Hand-off views of the fix revisions
+views-fix: $(FIX_DEF) $(FIX_GDS)
+	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=fix VIEWS_ODB=$(FIX_RESULTS)/6_final.odb \
+	    VIEWS_SPEF_DIR=build/signoff_fix/parasitics FINAL_DEF=$(FIX_DEF) FINAL_GDS=$(FIX_GDS)
+
+views-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS)
+	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
+	    VIEWS_REVISION=eco_fix VIEWS_ODB=$(ECO_FIX_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
+	    VIEWS_SPEF_DIR=build/signoff_eco_fix/parasitics FINAL_DEF=$(ECO_FIX_DEF) FINAL_GDS=$(ECO_FIX_GDS)

@@ -5,6 +5,16 @@ synth = "build/fix/synth/aon_matcher.v"
 def = "build/eco_fix_layout/results/asap7/aon_matcher/eco_fix/6_final.def"
 gds = "build/eco_fix_layout/results/asap7/aon_matcher/eco_fix/6_final.gds"
 
+# Hold the change to the routed late change, in metal only. The spares and
+# their ties are reconnected where they stand, and the router takes the
+# touched nets again on M1 to M7 and the vias between them, which may
+# change. The layers above, which carry only the power grid, are held.
+[frozen]
+start = "build/eco/results/asap7/aon_matcher/eco/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change: two spare gates and their tie are reconnected, and five nets are routed again on M1 to M7"
+
 # Raise the event input and leg output delays to the late change's 625 ps
 [[mode]]
 name = "func"
