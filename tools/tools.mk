@@ -49,7 +49,9 @@ equiv: $(SYNTH_NETLIST)
 
 # Prove a placed or routed layout equal to the RTL in functional mode, with
 # scan_en low. Stitching rewired scan_out, which the RTL ties low, so the
-# reference and the layout's netlist both leave that port out.
+# reference and the layout's netlist both leave that port out. The job names
+# the reset: with the spare flops, which the RTL lacks, the checker found no
+# relation between the registers from an arbitrary start and gave no answer.
 LAYOUT_DEF ?= build/flow/results/asap7/aon_matcher/base/3_place.def
 LAYOUT_LIBS := $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
 
