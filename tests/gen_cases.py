@@ -279,8 +279,9 @@ def size_bound_traffic(case):
     resting = case.last_id
     traffic(10)
     check(rejected(case.add(40, BUY, 9, largest + 1)), "one above the largest rested")
+    rejected_id = case.last_id
     traffic(10)
-    check(codes_of(case.cancel(40, BUY, case.last_id)) == [aon.NOT_FOUND], "a rejected add rests")
+    check(codes_of(case.cancel(40, BUY, rejected_id)) == [aon.NOT_FOUND], "a rejected add rests")
 
     # Fire the resting order from an event
     traffic(10)
@@ -301,6 +302,31 @@ def size_bound_traffic(case):
         check(taken == largest, "the largest add did not fire")
     one_above(41, SELL, 4)
     traffic(20)
+
+    # Reject each size bit above the largest alone, on a row deep enough to
+    # fire every such size that a signed depth can reach
+    case.comment("Adds of each size bit above the largest alone")
+    case.event(42, ASK, 0, LARGEST_QUANTITY)
+    for bit in range(largest.bit_length(), 32):
+        traffic(3)
+        limit = case.random.randrange(LEVELS)
+        check(rejected(case.add(42, BUY, limit, 1 << bit)), f"2**{bit} was taken")
+    traffic(10)
+
+    # Halt, set the partition, cancel and resume with sizes above the largest
+    case.comment("Other order packets with sizes above the largest")
+    case.order_packet(aon.order_packet(aon.HALT, 42, BUY, 0, 1 << 31))
+    check(case.add(42, BUY, 0, 100) == [], "an add to a halted series gave a record")
+    traffic(3)
+    case.order_packet(aon.order_packet(aon.SET_PARTITION, size=0xFF00_0016))
+    records = case.order_packet(aon.order_packet(aon.CANCEL, 42, BUY, 0, 1 << 24, case.last_id))
+    check(codes_of(records) == [aon.CANCELLED], "a cancel with a large size missed")
+    check(aon.decode_record(records[0])["partition"] == 0x16, "the partition was not set")
+    case.add(42, BUY, 0, 100)
+    traffic(3)
+    records = case.order_packet(aon.order_packet(aon.RESUME, 42, BUY, 0, 0xFFFF_FFFF))
+    check(len(legs_of(records)) == 1, "the resume did not fire the halted order")
+    traffic(10)
 
 
 def build_row(case, series, side, levels, quantity_range):
@@ -821,11 +847,17 @@ def make_r9_malformed(max_size=None):
     case.add(12, SELL, 31, 0)
     case.add(rng.randrange(128), rng.randrange(2), rng.randrange(32), 0)
 
+    # Give the halt and the cancel a size above the largest in the fix cases
+    # only, which leaves the released cases as they were
     case.comment("Unused fields of the other packet types are ignored")
+    unused_size = 0 if case.max_size is None else 0xFFFF_FFFF
     case.order_packet(aon.order_packet(aon.SET_PARTITION, 127, 1, 31, 0xFFFF_FFE3, 0xFFFF_FFFF_FFFF))
-    case.order_packet(aon.order_packet(aon.HALT, 50, 1, 31, 0, 0xFFFF_FFFF_FFFF))
+    records = case.order_packet(aon.order_packet(aon.HALT, 50, 1, 31, unused_size, 0xFFFF_FFFF_FFFF))
+    check(records == [], "the halt gave a record")
     case.order_packet(aon.order_packet(aon.RESUME, 50, 0, 17, 0xFFFF_FFFF, 1))
-    case.order_packet(aon.order_packet(aon.CANCEL, 12, BUY, 31, 0, 0x0123_4567_89AB))
+    records = case.order_packet(aon.order_packet(aon.CANCEL, 12, BUY, 31, unused_size,
+                                                 0x0123_4567_89AB))
+    check(codes_of(records) == [aon.NOT_FOUND], "the cancel did not miss")
     check(case.model.resting(12, BUY), "the order of series 12 left")
     case.event(12, ASK, 0, 30)
     check(not case.model.resting(12, BUY), "the order of series 12 did not fire")
@@ -1165,6 +1197,8 @@ def make_reset(max_size=None):
         case.reset(4, 2)
         records = case.add(8, BUY, 0, largest + 1)
         check(codes_of(records) == [aon.BAD_SIZE], "one above the largest rested")
+        check(codes_of(case.cancel(8, BUY, case.last_id)) == [aon.NOT_FOUND], "the rejected add rested")
+        case.drain(4)
         case.reset(4, 0)
         records = case.add(8, SELL, 31, 0xFFFF_FFFF)
         check(codes_of(records) == [aon.BAD_SIZE], "2**32 - 1 rested")
