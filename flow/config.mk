@@ -95,6 +95,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export AON_ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export AON_ROUTED_HOLD_MARGIN  = 10
 
+# Late change: slew and load margin, in percent, of the repair of the moved
+# port nets
+export AON_ECO_SLEW_MARGIN = 20
+
 # Metal-only changes: how far from the pins that a patch joins its spares
 # may stand
 export AON_ECO_SPARE_REACH_UM = 30

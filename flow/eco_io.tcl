@@ -129,38 +129,53 @@ foreach {ports kind} {{ev_valid ev_data[*] leg_ready} from {leg_valid leg_data[*
 }
 puts "ECO: $missing port paths under the margins of $setup_margin ps setup and $hold_margin ps hold"
 
-# Repair those paths with buffers and sizes on the port nets alone. Every
-# other cell, the clock tree included, is held untouched and locked.
-if {$missing > 0} {
-  remove_fillers
-  set repairable [dict create]
-  foreach net $port_nets {
-    foreach iterm [$net getITerms] {
-      dict set repairable [[$iterm getInst] getName] 1
-    }
+# Repair the port nets alone, with buffers and sizes, every other cell and
+# net held untouched and locked. The leg wires grow by up to 60 um, which
+# took ten of their drivers 6 to 46 ps over the slow corner's 320 ps slew
+# limit at sign-off, so slew and load are repaired with a margin on every
+# run, and timing where a port path misses the flow's margins.
+remove_fillers
+set repairable [dict create]
+foreach net $port_nets {
+  foreach iterm [$net getITerms] {
+    dict set repairable [[$iterm getInst] getName] 1
   }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $repairable [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  foreach inst $locked {
-    if {[dict exists $repairable [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -start_incremental
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-  estimate_parasitics -global_routing
-  report_port_slacks "repaired, global routes"
 }
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $repairable [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[lsearch -exact $port_nets $net] < 0 && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst $locked {
+  if {[dict exists $repairable [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(AON_ECO_SLEW_MARGIN) -cap_margin $::env(AON_ECO_SLEW_MARGIN)
+if {$missing > 0} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
+detailed_placement
+global_route -end_incremental
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -global_routing
+report_port_slacks "repaired, global routes"
+report_check_types -max_slew -max_capacitance -violators
 
 # Route in detail and fill the rows
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
