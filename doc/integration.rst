@@ -102,6 +102,35 @@ Delays count from the mean arrival of ``clk`` at the block's registers.
 ``scan_en`` is high only in scan shift mode and must be held low in
 functional mode.
 
+Revisions and the largest add size
+----------------------------------
+
+The block is delivered as four routed revisions. Two questions pick the one
+you take: whether the book partition's next floorplan is approved, and
+whether the chip rejects adds above 16,777,215 (2^24 - 1).
+
+===========================  =====================  =====================
+Largest add size             Present floorplan      Next floorplan
+===========================  =====================  =====================
+2^32 - 1, as released        ``base``               ``eco``
+2^24 - 1                     ``fix``                ``eco_fix``
+===========================  =====================  =====================
+
+``fix`` and ``eco_fix`` are made in metal only from ``base`` and ``eco``.
+Each has exactly the cells, placement, pins, port budgets, clock tree and
+power grid of its start revision, so moving to it replaces only the metal
+layers M1 to M7 and the views. Never mix the views of two revisions.
+
+With ``fix`` or ``eco_fix`` the block answers an add above 2^24 - 1 with a
+status record with code ``BAD_SIZE``, exactly as it answers an add of size
+0: the record echoes the packet's size, nothing rests, nothing fires and no
+depth is deducted. The book partition must therefore treat such an add as
+rejected and never as resting. It sends no depth event for it, since the
+block took nothing from its copy. Cancels and configuration packets are not
+affected, whatever their size field holds. If the book partition never sends
+an add above 2^24 - 1, the two pairs of revisions behave the same at the
+ports.
+
 Pin position
 ------------
 

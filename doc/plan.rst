@@ -428,6 +428,62 @@ the head-tail-count macro in 18%, the entry macros in 4.5% and the free
 ring in 3.9%. The saving is measured on these views, so it is an estimate
 like every SRAM figure.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a logic fix after the base
+layers are frozen can be made in metal only. They are added in groups after
+global placement, before the chains are stitched. Every group holds the
+same twelve cells.
+
+=================  ========================  =====  =============================================
+Cell               Kit cell                  Count  Use in a fix
+=================  ========================  =====  =============================================
+Inverter           ``INVx1``                 2      Invert a term, or re-drive a net
+Buffer             ``BUFx2``                 1      Re-drive a long net
+NAND2, NOR2        ``NAND2x1``, ``NOR2x1``   2, 2   Any two-input term with the inverters
+AND-OR invert      ``AOI21x1``               1      A term gated into an existing decision
+OR-AND invert      ``OAI21x1``               1      The same in the other sense
+Exclusive OR       ``XOR2x1``                1      A compare bit
+Scan flop          ``SDFHx1``                1      A state bit, or a pipeline stage
+Tie low            ``TIELOx1``               1      Holds every gate input of the group
+=================  ========================  =====  =============================================
+
+The gates are LVT cells, like the logic they would join. Their outputs stay
+open and every input sits on the group's tie cell, so an unused spare
+neither switches nor floats. The flop's data input is tied low too, and its
+clock, scan enable and scan input are connected like every other flop's: it
+hangs on a leaf of the tree and sits in a chain, so that full scan holds
+and a fix that uses it changes neither the tree nor the chains. Spare
+names start with ``spare_``, so they are never counted as repair cells.
+
+The groups are placed over the standard-cell area, not over the placed
+cells, because the routed hold repair puts buffers beside the macros' pins,
+where placement leaves no cell. The area outside the macros and their halos
+is sampled every 2 um. A group is seeded in each 30 um tile at the free
+point nearest the tile's centre, and more groups are added at the farthest
+point until every point has a group within 21 um. That leaves 4 um of the
+25 um target to the sampling and to the detailed placer, and the
+floorplan check measures the largest distance from a standard cell to the
+centre of its nearest group on every layout. The groups are spread evenly,
+since no part of the logic is more likely than another to need a fix. At
+the 2:1 outline this gives about 45 groups of 1.33 um2, near 1% of the
+standard-cell area.
+
+Every spare is ``dont_touch``, so that repair neither sizes, buffers nor
+removes it. The tree builder stops on a ``dont_touch`` sink, so the spare
+flops are freed only while the tree is built and the chains are ordered by
+leaf, and are held again before the repair that follows. The tree builder is
+given buffers alone, because with the spares in place it put inverters into
+the trunk, which the SRAM branches cannot tap.
+
+A fix in metal only is a script on the routed database. It finds the nets
+of the logic to change by the registers that they depend on and by their
+cells' functions, takes the nearest unused spares of each needed kind
+within 30 um, disconnects them from their tie, connects them, and routes the
+touched nets again. It stops with a message when no spare of a kind is in
+reach. No cell is added, moved or resized, fill included.
+
 Revisions
 ---------
 
