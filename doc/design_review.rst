@@ -4,11 +4,13 @@ Calamander-AON design review
 The plan was reviewed before design work by working concrete cases through
 it. A second review of the plan added R12 to R15, and a review of the gated
 SRAM clocks, their tree branches and the chains stitched by clock leaf
-added R16 to R19. Each row gives the
+added R16 to R19. A review of release 1.2's spare cells and its change of
+the largest add size, made in metal only, added R20 to R22. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
-both revisions.
+every revision. The fix revisions run them on the cases in
+``tests/cases/fix``.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,31 @@ both revisions.
      - The floorplan and scan targets and the shift simulation run again on
        each routed revision.
      - The layout checks of ``make signoff`` for both revisions.
+   * - R20
+     - Not every upper size bit was tested. A decode of ``size[30:24]``,
+       which accepts an add of 0x8000_0000, passed all twelve fix cases, as
+       did decodes that leave out bit 27 or bit 30.
+     - Low
+     - ``r9_malformed`` of the fix cases sends an add of size 2^k for every
+       k from 24 to 31, each of which must give ``BAD_SIZE``.
+     - ``+test=r9_malformed`` on the fix revisions, which fails the decode
+       of ``size[30:24]``. The proof of each fix layout against the changed
+       RTL.
+   * - R21
+     - No fix case held a cancel, halt or set-partition packet whose size
+       field had upper bits set, so a change that also rejected those
+       packets passed every case.
+     - Low
+     - The fix cases give those packets sizes above 2^24 - 1. The halt must
+       give no record, the cancel must succeed and the set-partition
+       number must show in the next record.
+     - ``+test=r9_malformed`` on the fix revisions, which fails a decode
+       that rejects such a cancel or halt.
+   * - R22
+     - The add of 2^24 sent as the first packet after a reset was cut off
+       by the next reset, so its record was never checked.
+     - Low
+     - The case follows the add with a cancel of its own order and waits
+       for both records before the next reset.
+     - ``+test=reset`` on the fix revisions, which fails a decode of
+       ``size[31:25]``.

@@ -1,46 +1,55 @@
 Calamander-AON hand-off
 =======================
 
-``aon_matcher`` is delivered as two routed revisions of one netlist. The
-base revision meets the port budgets and the pin positions of the book
-partition's present floorplan. The late-change revision is an I/O ECO of the
+``aon_matcher`` is delivered as four routed revisions. The base revision
+meets the port budgets and the pin positions of the book partition's
+present floorplan. The late-change revision (``eco``) is an I/O ECO of the
 routed base database. It takes 625 ps on the event inputs and the leg
 outputs and has the leg link 60 um further south, for the book partition's
-next floorplan. That floorplan still awaits the top-level owner's approval,
-so you get both revisions. Take the base revision until the new floorplan is
-approved, and the late change from then on. Never mix the views of the two.
+next floorplan. That floorplan still awaits the top-level owner's approval.
+The revisions ``fix`` and ``eco_fix`` are the same two layouts with one
+functional change made in metal only: an add whose size is above 2^24 - 1
+is rejected with ``BAD_SIZE``. Which one you take follows from the
+floorplan and from whether the chip wants that change, as the integration
+notes say (Revisions and the largest add size). Never mix the views of two
+revisions.
 
-Both revisions have the same cells, placement, clock tree, outline and power
-grid. The ECO changed no cell and rerouted the 130 leg nets. The netlist of
-the late change is proved equal to the frozen base netlist, scan chains
-included, and both are proved equal to the RTL. Each revision passed the
-whole sign-off at its own budgets.
+The base and the late change have the same cells, placement, clock tree,
+outline and power grid. The late change changed no cell and rerouted the
+130 leg nets. Each fix revision has exactly the cells, placement and pins
+of its start revision, two of the 45 groups of spare cells reconnected, and
+five nets rerouted. The late change's netlist is proved equal to the base
+netlist, scan chains included. Each fix revision's chains are proved equal
+to its start revision's with ``scan_en`` high, and each revision is proved
+equal to its own RTL. Each passed the whole sign-off at its own budgets.
 
 Building the views
 ------------------
 
-The views are not committed. You build both revisions from a clean checkout
+The views are not committed. You build every revision from a clean checkout
 with::
 
    make signoff
 
-This rebuilds the block from the RTL, signs off both revisions, runs the own
-checks and ends with the views of both revisions. After a sign-off run,
+This rebuilds the block from the RTL, signs off the four revisions, runs the
+own checks and ends with the views of all four. After a sign-off run,
 ``make handoff`` builds and checks only the views. Each revision's views lie
 in a folder of its own, and every file name carries the revision:
 
-===========  ====================================  ====================
-Revision     Folder                                File name stem
-===========  ====================================  ====================
-Base         ``build/handoff/aon_matcher_base``    ``aon_matcher_base``
-Late change  ``build/handoff/aon_matcher_eco``     ``aon_matcher_eco``
-===========  ====================================  ====================
+=============  ========================================  ========================
+Revision       Folder                                    File name stem
+=============  ========================================  ========================
+``base``       ``build/handoff/aon_matcher_base``        ``aon_matcher_base``
+``eco``        ``build/handoff/aon_matcher_eco``         ``aon_matcher_eco``
+``fix``        ``build/handoff/aon_matcher_fix``         ``aon_matcher_fix``
+``eco_fix``    ``build/handoff/aon_matcher_eco_fix``     ``aon_matcher_eco_fix``
+=============  ========================================  ========================
 
 Views of each revision
 ----------------------
 
-The table uses the base revision's names. The late change has the same
-files with ``eco`` in place of ``base``.
+The table uses the base revision's names. The other revisions have the
+same files with their own name in place of ``base``.
 
 =================================  ==========================================
 File                               Content
@@ -63,9 +72,9 @@ File                               Content
                                    position
 =================================  ==========================================
 
-The Liberty cell is ``aon_matcher`` in both revisions, and its libraries
+The Liberty cell is ``aon_matcher`` in every revision, and its libraries
 are named by revision and corner, from ``aon_matcher_base_SS`` to
-``aon_matcher_eco_FF``. The kit has one set of extraction rules, so the
+``aon_matcher_eco_fix_FF``. The kit has one set of extraction rules, so the
 three SPEF files of a revision hold the same extraction.
 
 ``make signoff`` checks every folder against its revision's final DEF: the
@@ -83,7 +92,7 @@ pins are on the north edge on M5. Positions are the pin centres in um from
 the die's south-west corner. The die is 141.966 um wide and 279.720 um high.
 
 =====================================  =========================  ===================
-Pins                                   Base                       Late change
+Pins                                   ``base``, ``fix``          ``eco``, ``eco_fix``
 =====================================  =========================  ===================
 ``ev_valid`` to ``ev_data[95]``        y 269.628 to 223.068       same
 ``ord_valid`` to ``ord_data[95]``      y 218.028 to 171.468       same
@@ -97,7 +106,8 @@ Port budgets
 ------------
 
 ============================  ========  ===========  =========================
-Ports                         Base      Late change  Kind
+Ports                         base,     eco,         Kind
+                              fix       eco_fix
 ============================  ========  ===========  =========================
 ``ev_valid``, ``ev_data``     500 ps    625 ps       Input delay
 ``ord_valid``, ``ord_data``   500 ps    500 ps       Input delay

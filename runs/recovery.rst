@@ -32,7 +32,7 @@ A positive gap is a flow slack more hopeful than sign-off's. Extraction
 agrees best, and it never read more than 9.7 ps above sign-off, so hold is
 now repaired once, on the extracted routes, to 10 ps. The tree stage
 repairs setup only, and global routing repairs nothing. The comparison on
-the release 1.1 layout is in ``runs/release.rst``.
+the release 1.1 layout is in ``runs/release_1_1.rst``.
 
 SRAM clock branches
 -------------------

@@ -7,12 +7,15 @@ import subprocess
 import sys
 from pathlib import Path
 
-STEPS = ("synthesis", "base-layout", "eco-layout", "signoff-base", "signoff-eco",
-         "base-checks", "eco-checks", "handoff")
-VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco"}
-REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json"}
+STEPS = ("synthesis", "fix-synthesis", "base-layout", "eco-layout", "fix-layout", "eco-fix-layout",
+         "signoff-base", "signoff-eco", "signoff-fix", "signoff-eco-fix",
+         "base-checks", "eco-checks", "fix-checks", "eco-fix-checks", "handoff")
+VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco",
+            "signoff-fix": "aon_matcher-fix", "signoff-eco-fix": "aon_matcher-eco_fix"}
+REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json",
+           "signoff-fix": "build/signoff_fix/report.json", "signoff-eco-fix": "build/signoff_eco_fix/report.json"}
 CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
-                         r"|slvt_share .*|hold_cells .*|standard_cells .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
+                         r"|slvt_share .*|hold_cells .*|standard_cells .*|spare_area_pct .*|spare_groups .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
                          r"|equiv: PASS.*|Checking .*)$")
 
 
@@ -35,10 +38,10 @@ def main():
     for label in STEPS:
         if label not in times:
             problems.append(f"step {label} did not run")
-            print(f"  {label:14} not run")
+            print(f"  {label:15} not run")
             continue
         seconds, status = times[label]
-        print(f"  {label:14} {seconds:6d} s  {'passed' if status == 0 else f'FAILED, exit {status}'}")
+        print(f"  {label:15} {seconds:6d} s  {'passed' if status == 0 else f'FAILED, exit {status}'}")
         if status != 0:
             problems.append(f"step {label} failed")
 
@@ -58,7 +61,7 @@ def main():
             problems.append(f"{name} is not signed off")
 
     # Give the own checks' summary lines
-    for label in ("base-checks", "eco-checks"):
+    for label in ("base-checks", "eco-checks", "fix-checks", "eco-fix-checks"):
         log = steps_dir / f"{label}.log"
         if log.exists():
             print(f"  {label}:")
@@ -69,7 +72,7 @@ def main():
     if problems:
         print("signoff-summary: NOT SIGNED OFF: " + "; ".join(problems))
         return 1
-    print("signoff-summary: both revisions SIGNOFF PASS and every own check passed")
+    print("signoff-summary: all four revisions SIGNOFF PASS and every own check passed")
     return 0
 
 
