@@ -126,6 +126,7 @@ eco-checks: $(ECO_DEF) $(FINAL_DEF)
 # Own checks of one routed layout. The stitching report stays in the base
 # revision's logs, since the ECO keeps the chains.
 CHECKS_WORK ?= build/checks_base
+XPROP_ARGS ?=
 LEG_FREE_UM ?=
 HOLD_LIMIT ?=
 SPARE_AREA_LIMIT_PCT ?= 1.5
@@ -135,7 +136,7 @@ layout-checks: $(LAYOUT_DEF)
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) flow/config.mk \
 	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM)) --spare-reach-um $(SPARE_REACH_UM)
 	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
-	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop
+	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop $(XPROP_ARGS)
 	python3 scripts/cell_report.py $(CHECKS_WORK)/scan_shift/placed.v --liberty $(LAYOUT_LIBS) \
 	    $(if $(HOLD_LIMIT),--hold-limit $(HOLD_LIMIT)) \
 	    $(if $(SPARE_AREA_LIMIT_PCT),--spare-area-limit-pct $(SPARE_AREA_LIMIT_PCT)) --out $(CHECKS_WORK)/cells.txt
@@ -417,7 +418,8 @@ signoff-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS) fix-synth
 # Own checks of each fix revision against the changed RTL, and its chains
 # proved against its start layout with scan_en high, where the change
 # cannot be seen
-FIX_CHECKS = SYNTH_DIR=$(FIX_WORK)/synth SYNTH_RTL="$(FIX_RTL)"
+FIX_CHECKS = SYNTH_DIR=$(FIX_WORK)/synth SYNTH_RTL="$(FIX_RTL)" \
+	XPROP_ARGS="--cases tests/cases/fix --model $(FIX_SOURCE)/model"
 
 fix-checks: $(FIX_DEF) fix-synth
 	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FIX_DEF) CHECKS_WORK=build/checks_fix HOLD_LIMIT=2000 \

@@ -8,13 +8,11 @@ import re
 import shlex
 import subprocess
 import sys
+import importlib
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-sys.path.insert(0, str(ROOT / "model"))
-
-import aon_model  # noqa: E402
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
@@ -43,11 +41,15 @@ def write_cell_models(work):
 
 
 # Take the first packets of a case and their records from the model
-def write_traffic(work, case, count):
-    stim = ROOT / "tests" / "cases" / f"{case}.stim"
+def write_traffic(work, cases, model, case, count):
+    stim = cases / f"{case}.stim"
     lines = [line for line in stim.read_text().splitlines() if line[:2] in ("E ", "O ")][:count]
     if not lines:
         fail(f"{stim} has no packets")
+    sys.path.insert(0, str(model))
+    aon_model = importlib.import_module("aon_model")
+    if Path(aon_model.__file__).resolve().parent != model.resolve():
+        fail(f"the model was not taken from {model}")
     records = aon_model.replay(lines)
     traffic = work / "traffic.stim"
     expected = work / "traffic.exp"
@@ -60,7 +62,10 @@ def main():
     parser = argparse.ArgumentParser(description="Simulate reset and a short traffic in four states "
                                                  "and fail on an unknown control output.")
     parser.add_argument("--netlist", type=Path, help="gate netlist to simulate instead of the RTL")
-    parser.add_argument("--case", default="basic", help="case of tests/cases whose packets are sent")
+    parser.add_argument("--case", default="basic", help="case whose packets are sent")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases", help="folder of the cases")
+    parser.add_argument("--model", type=Path, default=ROOT / "model",
+                        help="folder of the reference model that gives the records")
     parser.add_argument("--packets", type=int, default=80, help="number of packets to send")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "xprop",
                         help="folder for the inputs and the log")
@@ -86,7 +91,8 @@ def main():
     sources.append(write_cell_models(work))
     sources.append(ROOT / "tests" / "xprop" / "xprop_tb.sv")
 
-    traffic, expected, packets, records = write_traffic(work, arguments.case, arguments.packets)
+    traffic, expected, packets, records = write_traffic(work, arguments.cases, arguments.model, arguments.case,
+                                                    arguments.packets)
     print(f"xprop: {name}, {packets} packets of {arguments.case} with {records} records from the model",
           flush=True)
 
