@@ -137,52 +137,54 @@ extraction, with the project's constraints less the port drivers, in a
 session of the router for each corner with that corner's libraries alone.
 They contain no port driver or load of your top level.
 
-The clock figures come from the sign-off run of release 1.1, the others
-from its views, read at zero clock slew and the lightest load as the worse
-edge.
+The clock figures come from the sign-off run of the base revision of
+release 1.2, the others from its views, read at zero clock slew and the
+lightest load as the worse edge.
 
 ==================================  ==========  ==========  ==========
 Figure, base revision               SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           305.2 ps    220.0 ps    171.4 ps
+Mean clock arrival at the           323.9 ps    233.9 ps    182.8 ps
 registers
-Port registers, furthest from the   13.8 ps     12.8 ps     12.1 ps
-mean
-``leg_valid`` clock to output       457.0 ps    323.4 ps    246.4 ps
-``leg_data[0]`` clock to output     461.0 ps    325.8 ps    248.6 ps
-``ev_data[0]`` setup, hold          -114.8,     -91.4,      -76.1,
-                                    209.1 ps    154.3 ps    123.7 ps
-Minimum period                      1,158.6 ps  906.6 ps    785.3 ps
+``leg_valid`` clock to output       473.9 ps    339.7 ps    262.0 ps
+``leg_data[0]`` clock to output     464.5 ps    329.3 ps    251.9 ps
+``ev_data[0]`` setup, hold          -116.9,     -93.5,      -78.8,
+                                    213.2 ps    157.3 ps    127.8 ps
+Minimum period                      1,176.0 ps  903.5 ps    779.2 ps
 ==================================  ==========  ==========  ==========
 
-The late change has the same clock figures within 0.1 ps. Its leg outputs
-are later, because their wires run 60 um further: ``leg_valid`` gives
-481.2, 340.6 and 260.0 ps, and ``leg_data[0]`` 491.4, 347.1 and 264.4 ps at SS, TT and FF.
+The registers at the ports lie at most 23.0 ps from the mean arrival at SS.
+The late change has the same clock figures within 0.1 ps, and its leg
+outputs are later, because their wires run 60 um further: ``leg_valid``
+gives 493.6, 353.9 and 273.8 ps, and ``leg_data[0]`` 488.0, 345.7 and
+264.1 ps at SS, TT and FF. The fix revisions change no port path, so each
+has its start revision's port figures.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 has the same ports, pins, outline, power grid, port budgets and
-file names as release 1.0, and the same function at the ports. You replace
+Release 1.2 has the same ports, pins, outline, power grid, port budgets and
+file names as release 1.1, and adds the two fix revisions. The base and the
+late change have the same function at the ports as before. You replace
 every view of a revision at once.
 
-* Each SRAM's clock is gated when the macro is not accessed, so the block
-  takes 43.4 mW at the workload in place of 65.2 mW. The saving rests on
-  the SRAM views and is an estimate.
-* The clock reaches the registers 6.1 ps earlier at SS (305.2 against
-  311.3 ps), 4.4 ps earlier at TT and 3.4 ps earlier at FF, so your tree
-  must balance against the new Liberty views.
-* Clock to output is 9.5 ps later on ``leg_valid`` and 22.9 ps earlier on
-  ``leg_data[0]`` at SS, and input hold on ``ev_data[0]`` is 21.2 ps
-  smaller at SS, 6.7 at TT and 2.6 at FF. Read every figure from the new
+* The base layers carry 45 groups of spare cells (540 cells, 59.7 um2). Their
+  flops are scan flops in the chains, so every chain is longer by the spare
+  flops near it, and scan patterns must be generated again from the new
+  netlist.
+* The clock reaches the registers 18.7 ps later at SS (323.9 against
+  305.2 ps), 13.9 ps later at TT and 11.4 ps later at FF. The tree now also
+  reaches the spare flops in the channels and is built from buffers alone
+  (``runs/spares.rst``). Your tree must balance against the new Liberty
   views.
-* The scan chains hold the same flops in a new order, which follows the
-  clock tree. Scan patterns must be generated again from the new netlist.
+* Clock to output is 16.9 ps later on ``leg_valid`` and 3.5 ps later on
+  ``leg_data[0]`` at SS, and input hold on ``ev_data[0]`` is 4.1 ps larger.
+  Read every figure from the new views.
 
 Power
 -----
 
-The block takes 43.4 mW at the workload, of which 32 mW is the twelve
+The base revision takes 43.5 mW at the workload, of which 32 mW is the twelve
 macros' own figure from the specification (Power). The block's supply pins
 are its M8 straps, which run east to west every 21.6 um for each rail. Sign-off fed the grid only where your M9
 straps are taken to cross them: one M9 strap for each rail every 43.2 um,
@@ -219,7 +221,7 @@ What was not checked
 
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
   windows of each revision, and the rest were not run. In those windows
-  about 68,600 markers of 15 rules that stock blocks also break were not
+  about 69,600 markers of 15 rules that stock blocks also break were not
   judged.
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
@@ -229,8 +231,9 @@ What was not checked
 * Timing was signed off on the block alone. Flat timing with your top level
   was not run.
 * The power feed pitch is an assumption, as given under Power.
-* The ECO's timing repair step did not run in the delivered late change,
-  because no port path missed at 625 ps. It was exercised only in a trial
-  with forced margins.
+* The late change repairs the slew and load of its moved port nets on every
+  run, and its timing only where a port path misses the flow's margins. In
+  the delivered late change neither changed a cell, so the timing repair
+  was exercised only in a trial with forced margins.
 * The routed design contains HB delay cells that the platform lists as
   not to be used. They pass DRC, LVS and every electrical check.
