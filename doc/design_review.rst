@@ -49,7 +49,7 @@ every revision. The fix revisions run them on the cases in
      - Medium
      - Two snapshots used in turn, each with a registered busy flag.
      - ``FIGURE judge_interval`` of ``+test=workload``, and the setup
-       slack of both routed revisions at sign-off
+       slack of every routed revision at sign-off
    * - R5
      - Unlinking a fired order rewrote its predecessor on the single-port
        entry macros while the walk read the next entry, giving 1.5 cycles
@@ -64,15 +64,15 @@ every revision. The fix revisions run them on the cases in
      - High
      - Macro rows fixed, channels and column sized from the computed
        outline, the fallback dropped.
-     - The floorplan check of the placed design in CI and of both routed
-       revisions in ``make signoff``
+     - The floorplan check of the placed design in CI and of every routed
+       revision in ``make signoff``
    * - R7
      - A cell ceiling of 100,000 could be read as the size target.
      - Medium
      - No change. The ceiling guards against a runaway netlist, and the
        size follows the cell report and the ``LEVELS`` rule.
-     - The cell report of the synthesized netlist and of both routed
-       revisions in ``make signoff``
+     - The cell report of the synthesized netlist and of every routed
+       revision in ``make signoff``
    * - R8
      - A fill and a book event cross, and clamping at 0 lost quantity, so
        the restore could not be exact.
@@ -140,7 +140,7 @@ every revision. The fix revisions run them on the cases in
      - High
      - The layout sizes every SRAM clock gate to ``ICGx8DC`` where it
        places it beside the pin.
-     - Sign-off's electrical and clocks checks on both revisions.
+     - Sign-off's electrical and clocks checks on every revision.
    * - R17
      - The entry macros' gate enable holds ``entry_addr[8]``, which comes
        from the link read out of the entry macro, so the walk hop now ends
@@ -150,7 +150,7 @@ every revision. The fix revisions run them on the cases in
      - The budget lists the SRAM gate enable at 885 ps. The entry gates'
        enables had +175 ps of setup slack at the slow corner in the flow's
        extracted timing of the first routed layout, so the RTL is kept.
-     - Sign-off's slack check on both revisions.
+     - Sign-off's slack check on every revision.
    * - R18
      - A macro that is not clocked keeps its read data, where its model
        leaves the data unknown after a cycle without access, so the bench
@@ -167,7 +167,7 @@ every revision. The fix revisions run them on the cases in
      - Low
      - The floorplan and scan targets and the shift simulation run again on
        each routed revision.
-     - The layout checks of ``make signoff`` for both revisions.
+     - The layout checks of ``make signoff`` for every revision.
    * - R20
      - Not every upper size bit was tested. A decode of ``size[30:24]``,
        which accepts an add of 0x8000_0000, passed all twelve fix cases, as

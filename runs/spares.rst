@@ -78,7 +78,7 @@ Spares used                     one ``NAND2x1``  the same two
                                 ``INVx1`` of
                                 one group
 Nets rerouted                   5                5
-Wire added                      26.7 um          26.4 um
+Wire added                      25.0 um          25.1 um
 Changed paths, setup at SS      +693.6 ps        +693.6 ps
 Changed paths, hold at FF       +61.6 ps         +61.6 ps
 Cells added, moved, resized     0                0
