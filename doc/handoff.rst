@@ -158,7 +158,7 @@ The late change has the same clock figures within 0.1 ps, and its leg
 outputs are later, because their wires run 60 um further: ``leg_valid``
 gives 493.6, 353.9 and 273.8 ps, and ``leg_data[0]`` 488.0, 345.7 and
 264.1 ps at SS, TT and FF. The fix revisions change no port path, so each
-has its start revision's port figures.
+has its start revision's port figures within 0.1 ps.
 
 Changes from release 1.1
 ------------------------
