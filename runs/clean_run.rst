@@ -1,15 +1,69 @@
-Clean rebuild of both revisions
+Clean rebuild of every revision
 ===============================
 
-``make signoff`` rebuilds the block from the RTL in one command: synthesis,
-the base layout to GDS, the late-change ECO on a copy of the routed base
-database, the whole sign-off of variants ``base`` and ``eco``, the own
-checks of each routed layout, the proof of the ECO against the frozen base
-netlist, and the hand-off views of both revisions. Each release ran it from
-a fresh clone with ``build/`` pointing at an empty folder, at 8 threads for
-the layout and the sign-off and 4 for synthesis and the views.
+``make signoff`` rebuilds the block from the RTL in one command: synthesis
+of the RTL and of the fix revisions' patched copy, the base layout to GDS,
+the late-change ECO on a copy of the routed base database, the metal-only
+change on copies of both routed layouts, the whole sign-off of variants
+``base``, ``eco``, ``fix`` and ``eco_fix``, the own checks of each routed
+layout with the proofs against the frozen layouts, and the hand-off views
+of every revision. Each release ran it from a fresh clone with ``build/``
+pointing at an empty folder, at 8 threads for the layout and the sign-off
+and 4 for synthesis and the views.
 
-The release 1.1 run is the record. It ran on commit ``908c897`` with the
+Release 1.2
+-----------
+
+The release 1.2 run is the record. It ran on commit ``7908529`` with the
+sign-off in release mode and rebuilt the four revisions: synthesis of the
+RTL and of the patched copy, the base layout with its spare cells, the late
+change, and the metal-only change on copies of both routed layouts, then
+the whole sign-off, the own checks and the views of each. It ended
+``signoff-summary: all four revisions SIGNOFF PASS and every own check
+passed`` after 7,666 s. Each final DEF came out byte for byte as in the
+development runs that recorded ``runs/signoff.csv``.
+
+================  ==========
+Step              ``7908529``
+================  ==========
+synthesis         92 s
+fix-synthesis     98 s
+base-layout       206 s
+eco-layout        43 s
+fix-layout        30 s
+eco-fix-layout    36 s
+signoff-base      1,505 s
+signoff-eco       1,514 s
+signoff-fix       1,629 s
+signoff-eco-fix   1,695 s
+base-checks       132 s
+eco-checks        159 s
+fix-checks        182 s
+eco-fix-checks    184 s
+handoff           161 s
+================  ==========
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each sign-off step took over 20 minutes, against 12 to 14 in release 1.1.
+The cause was not looked into.
+
+Release 1.1
+-----------
+
+The release 1.1 run was its record. It ran on commit ``908c897`` with the
 sign-off in release mode, which fails on any pending item::
 
    make signoff SIGNOFF_FLAGS=--release

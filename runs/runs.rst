@@ -32,6 +32,14 @@ Scan order by leaf     ``8abe07d``  sign-off      +56.4      0         +13.1    
 Outline kept, trial    .            final         +46.4      0         +10.1      0           0    3,586 hold buffers
 Setup margin 45        ``76822c8``  sign-off      +91.8      0         +10.2      0           0    6,370.8 um2, 43.4 mW, PASS
 Release 1.1, both      ``908c897``  sign-off      +91.8      0         +10.0      0           0    both revisions PASS, 1,824 s
+Spares, placed cells   .            final         .          .         .          0           0    spare reach 25.8 um, failed
+Spares, buffer list    ``40f8e01``  sign-off      +66.7      0         +11.0      0           0    6,432.8 um2, 43.6 mW, PASS
+Same, late change      ``40f8e01``  ECO sign-off  +66.7      0         +10.8      0           0    slew 365.7 ps of 320, failed
+Tree on BUFx12f root   ``04d7511``  sign-off      +74.8      0         +12.8      0           0    6,445.5 um2, 43.5 mW, PASS
+Same, late change      ``04d7511``  ECO sign-off  +74.8      0         +12.8      0           0    0 cells changed, PASS
+Metal-only fix         ``04d7511``  ECO sign-off  +74.8      0         +12.8      0           0    0 cells changed, 5 nets, PASS
+Same, on late change   ``04d7511``  ECO sign-off  +74.8      0         +12.8      0           0    0 cells changed, 5 nets, PASS
+Release 1.2, four      ``7908529``  sign-off      +74.8      0         +12.8      0           0    four revisions PASS, 7,666 s
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -41,4 +49,7 @@ own figures, and the sign-off rows the sign-off command's, on extracted
 parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
-``make signoff`` runs from a fresh clone (``runs/clean_run.rst``).
+``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as is
+release 1.2. The release 1.2 rows before it are development runs of
+``make signoff-base`` and the other revisions' targets
+(``runs/spares.rst``).
