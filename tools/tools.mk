@@ -89,6 +89,7 @@ tools-check:
 # is proved with scan_en held high instead, where only the chains are seen.
 FROZEN_DEF ?= build/flow/results/asap7/aon_matcher/base/6_final.def
 EQUIV_LAYOUTS_JOB ?= tools/eqcheck_layouts.yaml
+EQUIV_LAYOUTS_SHIFT_JOB := tools/eqcheck_layouts_shift.yaml
 
 equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layouts; \
