@@ -425,13 +425,13 @@ fix-checks: $(FIX_DEF) fix-synth
 	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FIX_DEF) CHECKS_WORK=build/checks_fix HOLD_LIMIT=2000 \
 	    $(FIX_CHECKS)
 	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(FIX_DEF) FROZEN_DEF=$(FINAL_DEF) \
-	    EQUIV_LAYOUTS_JOB=tools/eqcheck_layouts_shift.yaml $(FIX_CHECKS)
+	    EQUIV_LAYOUTS_JOB=$(EQUIV_LAYOUTS_SHIFT_JOB) $(FIX_CHECKS)
 
 eco-fix-checks: $(ECO_FIX_DEF) fix-synth
 	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(ECO_FIX_DEF) CHECKS_WORK=build/checks_eco_fix \
 	    LEG_FREE_UM=10 $(FIX_CHECKS)
 	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(ECO_FIX_DEF) FROZEN_DEF=$(ECO_DEF) \
-	    EQUIV_LAYOUTS_JOB=tools/eqcheck_layouts_shift.yaml $(FIX_CHECKS)
+	    EQUIV_LAYOUTS_JOB=$(EQUIV_LAYOUTS_SHIFT_JOB) $(FIX_CHECKS)
 
 # Hand-off views of the fix revisions
 views-fix: $(FIX_DEF) $(FIX_GDS)
