@@ -7,8 +7,9 @@ revisions, ``fix`` and ``eco_fix``, in which an add whose size is above
 2^24 - 1 is rejected with ``BAD_SIZE``. That change is made in metal only
 on the routed base and late-change databases, by one script, and changes
 no cell. ``runs/spares.rst`` gives the runs that decided how. The commits
-after ``7908529`` add only records and documents and change no file that
-the build reads.
+after ``7908529`` add records and documents, and move the name of one
+proof job from the Makefile into the tools include, which leaves every
+command of the build the same.
 
 From a fresh clone of ``7908529`` with an empty ``build/``, one run of::
 
