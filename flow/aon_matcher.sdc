@@ -15,11 +15,12 @@ proc aon_setting {name default} {
 # functional clock with scan_en free, so that shift paths get hold repair.
 set mode [aon_setting SIGNOFF_MODE flow]
 
-# Main clock
+# Main clock. The faster grade gives its functional period in AON_PERIOD_PS.
+set func_period [aon_setting AON_PERIOD_PS 1250]
 if {$mode eq "shift"} {
     set clock_period 10000
 } else {
-    set clock_period 1250
+    set clock_period $func_period
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -85,8 +86,10 @@ if {$mode eq "func"} {
 
 # Reset request
 # rst_n is asynchronous and feeds only the first stage of the reset
-# synchronizer. Bound that wire at 750 ps, the on-chip share of a link input,
-# so that a reset edge reaches the synchronizer within the cycle.
-set_max_delay -ignore_clock_latency 750 -from [get_ports rst_n]
+# synchronizer. Bound that wire by the functional period less the link
+# budget (750 ps at 1250 ps), the on-chip share of a link input, so that a
+# reset edge reaches the synchronizer within the cycle in every mode.
+set reset_bound [expr {$func_period - $link_delay}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 # A synchronizer stage needs no hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]

@@ -33,7 +33,7 @@ if {$dropped == 0} {
 set handle [open $views_path w]
 puts $handle "# Functional constraints of the timing views, without port drivers"
 puts $handle "set ::SIGNOFF_MODE func"
-foreach name {EVENT_INPUT_DELAY_PS LEG_OUTPUT_DELAY_PS} {
+foreach name {AON_PERIOD_PS EVENT_INPUT_DELAY_PS LEG_OUTPUT_DELAY_PS} {
     if {[info exists ::env($name)]} {
         puts $handle "set ::$name $::env($name)"
     }
