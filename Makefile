@@ -78,36 +78,52 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Rebuild the four revisions from the RTL, sign them off and run every own
-# check. Each step is timed and stops the run on its first failure. A
-# release run passes SIGNOFF_FLAGS=--release, which fails on any pending
-# item.
+# Rebuild the four 800 MHz revisions and the 900 MHz grade from the RTL,
+# sign them off and run every own check. Each step is timed and stops the
+# run on its first failure. The 800 MHz final DEFs must equal release 1.2's
+# before any sign-off starts. Sign-off runs go two at a time, on 7 threads
+# each, where they share no build folder. A release run passes
+# SIGNOFF_FLAGS=--release, which fails on any pending item.
 SIGNOFF_THREADS := 8
+SIGNOFF_PAIR_THREADS := 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_STEPS)
 SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=4 VIEWS_THREADS=4
+PAIRMAKE = $(SUBMAKE) SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS)
 
-.PHONY: signoff signoff-base base-checks eco-checks layout-checks equiv-eco-base
+.PHONY: signoff signoff-base base-checks eco-checks layout-checks equiv-eco-base release-defs
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
 	@$(SIGNOFF_STEP) synthesis $(SUBMAKE) synth equiv cells
 	@$(SIGNOFF_STEP) fix-synthesis $(SUBMAKE) fix-synth
+	@$(SIGNOFF_STEP) fast-synthesis $(SUBMAKE) fast-synth
 	@$(SIGNOFF_STEP) base-layout $(SUBMAKE) final
 	@$(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco
 	@$(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix
 	@$(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix
-	@$(SIGNOFF_STEP) signoff-base $(SUBMAKE) signoff-base
-	@$(SIGNOFF_STEP) signoff-eco $(SUBMAKE) signoff-eco
-	@$(SIGNOFF_STEP) signoff-fix $(SUBMAKE) signoff-fix
-	@$(SIGNOFF_STEP) signoff-eco-fix $(SUBMAKE) signoff-eco-fix
-	@$(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks
-	@$(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks
+	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
+	@$(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast
+	@$(SIGNOFF_STEP) signoff-base $(PAIRMAKE) signoff-base & \
+	    $(SIGNOFF_STEP) signoff-fast $(PAIRMAKE) signoff-fast; second=$$?; wait $$!; first=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0
+	@$(SIGNOFF_STEP) signoff-eco $(PAIRMAKE) signoff-eco & \
+	    $(SIGNOFF_STEP) signoff-fix $(PAIRMAKE) signoff-fix; second=$$?; wait $$!; first=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0
+	@$(SIGNOFF_STEP) signoff-eco-fix $(PAIRMAKE) signoff-eco-fix & \
+	    { $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
+	      $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
+	      $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks; }; second=$$?; wait $$!; first=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0
 	@$(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks
 	@$(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks
 	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
+
+# Compare the 800 MHz revisions' final DEFs with release 1.2's
+release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF)
+	sha256sum -c runs/release_1_2.sha256
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
@@ -131,9 +147,10 @@ LEG_FREE_UM ?=
 HOLD_LIMIT ?=
 SPARE_AREA_LIMIT_PCT ?= 1.5
 SPARE_REACH_UM ?= 25
+LAYOUT_CONFIG ?= flow/config.mk
 
 layout-checks: $(LAYOUT_DEF)
-	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) flow/config.mk \
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) $(LAYOUT_CONFIG) \
 	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM)) --spare-reach-um $(SPARE_REACH_UM)
 	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
 	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop $(XPROP_ARGS)
@@ -205,9 +222,22 @@ xprop-gates: $(SYNTH_NETLIST)
 scan-shift: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF)
 
-# Test command of the project
-ci: tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check early \
-	xprop-gates scan-shift equiv-placed
+# Test command of the project. The 800 MHz checks and the 900 MHz grade's
+# share no build folder, so they run side by side, each in order.
+CI_BASE := tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check \
+	early xprop-gates scan-shift equiv-placed
+CI_FAST := fast-function fast-synth fast-ci-flow fast-place fast-check fast-early
+
+.PHONY: ci-base ci-fast
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-base ci-fast
+
+ci-base:
+	$(MAKE) --no-print-directory $(CI_BASE)
+
+ci-fast:
+	$(MAKE) --no-print-directory $(CI_FAST)
 
 # Fix revisions. Their largest add size is a patch that applies to a copy of
 # the RTL and the model, so that the frozen sources still rebuild the base.
@@ -274,8 +304,8 @@ views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 
 .PHONY: views views-eco handoff revision-views
 
-# Views of both revisions
-handoff: views views-eco views-fix views-eco-fix
+# Views of every revision and of the 900 MHz grade
+handoff: views views-eco views-fix views-eco-fix views-fast
 
 views: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
@@ -442,3 +472,148 @@ views-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS)
 	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
 	    VIEWS_REVISION=eco_fix VIEWS_ODB=$(ECO_FIX_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
 	    VIEWS_SPEF_DIR=build/signoff_eco_fix/parasitics FINAL_DEF=$(ECO_FIX_DEF) FINAL_GDS=$(ECO_FIX_GDS)
+
+# 900 MHz grade. Its sources are the released RTL and model with the size
+# patch and, where a file stands in fast/, a speed patch of its own, so that
+# the 800 MHz sources and settings stay as they are.
+FAST_WORK := build/fast
+FAST_SOURCE := $(FAST_WORK)/source
+FAST_STAMP := $(FAST_SOURCE)/patched
+FAST_PATCHES := $(FIX_PATCH) $(wildcard fast/speed.patch)
+FAST_DESIGN := fast/design.json
+FAST_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FAST_DESIGN)'))['files']))")
+FAST_CONFIG := flow/config_fast.mk
+FAST_PERIOD_PS := $(shell sed -n 's/^export AON_PERIOD_PS *= *//p' $(FAST_CONFIG))
+FAST_SYNTH_DIR := $(FAST_WORK)/synth
+FAST_NETLIST := $(FAST_SYNTH_DIR)/aon_matcher.v
+FAST_RESULTS := $(CURDIR)/build/fast_layout/results/asap7/aon_matcher/fast
+FAST_LOGS := $(CURDIR)/build/fast_layout/logs/asap7/aon_matcher/fast
+FAST_PLACED_DEF := $(FAST_RESULTS)/3_place.def
+FAST_DEF := $(FAST_RESULTS)/6_final.def
+FAST_GDS := $(FAST_RESULTS)/6_final.gds
+FAST_FLOW = AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FAST_CONFIG) WORK_HOME=$(CURDIR)/build/fast_layout FLOW_VARIANT=fast \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
+FAST_CHECKS = SYNTH_DIR=$(FAST_SYNTH_DIR) SYNTH_RTL="$(FAST_RTL)" FLOW_LOGS=$(FAST_LOGS) \
+	LAYOUT_CONFIG=$(FAST_CONFIG) XPROP_ARGS="--cases tests/cases/fix --model $(FAST_SOURCE)/model"
+SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: fast-source fast-synth fast-function fast-place fast-grt fast fast-ci-flow fast-check fast-early \
+	signoff-fast fast-checks views-fast
+
+fast-source: $(FAST_STAMP)
+
+# Apply the patches in order to a fresh copy, each tried first
+$(FAST_STAMP): $(FAST_PATCHES) $(wildcard rtl/*.sv model/*.py)
+	@rm -rf $(FAST_SOURCE)
+	@mkdir -p $(FAST_SOURCE)
+	cp -r rtl model $(FAST_SOURCE)/
+	@rm -rf $(FAST_SOURCE)/model/__pycache__
+	@for patch in $(FAST_PATCHES); do \
+	    patch -p1 --dry-run --forward --force --fuzz=0 -d $(FAST_SOURCE) <$$patch >$(FAST_WORK)/patch.log 2>&1 \
+	        || { cat $(FAST_WORK)/patch.log; rm -rf $(FAST_SOURCE); \
+	             echo "fast-source: FAIL, $$patch does not apply"; exit 1; }; \
+	    echo "fast-source: applying $$patch"; \
+	    patch -p1 --forward --force --fuzz=0 -d $(FAST_SOURCE) <$$patch >>$(FAST_WORK)/patch.log || exit 1; \
+	done
+	@touch $@
+
+# Synthesize the grade's copy at its own period and prove it
+fast-synth: $(FAST_STAMP)
+	AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory synth equiv cells SYNTH_DIR=$(FAST_SYNTH_DIR) \
+	    SYNTH_RTL="$(FAST_RTL)"
+
+# The synthesis include has the rule for the netlist inside fast-synth
+ifneq ($(SYNTH_DIR),$(FAST_SYNTH_DIR))
+$(FAST_NETLIST): $(FAST_STAMP)
+	$(MAKE) --no-print-directory fast-synth
+endif
+
+# Bench the grade's copy on the fix cases at its own period
+fast-function: $(FAST_STAMP)
+	signoff run signoff/aon_matcher_fast.toml --only lock,design,bench -j 4 --out build/ci/fast_function
+
+# Layout of the grade, stage by stage as the base's
+$(FAST_RESULTS)/1_synth.odb: $(FAST_NETLIST) $(SYNTH_SDC) flow/config.mk $(FAST_CONFIG)
+	@mkdir -p $(FAST_RESULTS)
+	cp $(FAST_NETLIST) $(FAST_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FAST_RESULTS)/1_2_yosys.sdc
+	$(FAST_FLOW) do-1_synth
+
+$(FAST_RESULTS)/2_floorplan.odb: $(FAST_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(FAST_FLOW) do-floorplan
+
+$(FAST_RESULTS)/3_3_place_gp.odb: $(FAST_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl
+	$(FAST_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FAST_RESULTS)/3_place.odb: $(FAST_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
+	$(FAST_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FAST_PLACED_DEF): $(FAST_RESULTS)/3_place.odb
+
+$(FAST_RESULTS)/4_cts.odb: $(FAST_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(FAST_FLOW) do-cts
+
+$(FAST_RESULTS)/5_1_grt.odb: $(FAST_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(FAST_FLOW) do-5_1_grt
+
+$(FAST_RESULTS)/5_route.odb: $(FAST_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	$(FAST_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FAST_DEF): $(FAST_RESULTS)/5_route.odb flow/top_layer_rc.tcl
+	$(FAST_FLOW) do-finish
+
+$(FAST_GDS): $(FAST_DEF)
+	$(FAST_FLOW) do-gds
+
+fast-place: $(FAST_RESULTS)/3_place.odb
+
+fast-grt: $(FAST_RESULTS)/5_1_grt.odb
+
+fast: $(FAST_DEF) $(FAST_GDS)
+
+# Checks of the placed grade, as CI runs them on the base
+fast-ci-flow: $(FAST_RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_flow_logs.py $(FAST_LOGS)
+
+fast-check: $(FAST_PLACED_DEF)
+	openroad -python -exit scripts/check_floorplan.py $(FAST_PLACED_DEF) $(FAST_NETLIST) $(FAST_CONFIG) \
+	    --spare-reach-um $(SPARE_REACH_UM)
+
+fast-early: $(FAST_PLACED_DEF)
+	signoff run signoff/aon_matcher_fast.toml --early $(FAST_PLACED_DEF) --out build/fast_layout/early
+
+# Whole sign-off, own checks and hand-off views of the routed grade
+signoff-fast: $(FAST_DEF) $(FAST_GDS) fast-synth
+	signoff run signoff/aon_matcher_fast.toml $(SIGNOFF_FAST_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_fast
+
+fast-checks: $(FAST_DEF) fast-synth
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FAST_DEF) CHECKS_WORK=build/checks_fast HOLD_LIMIT=2000 \
+	    $(FAST_CHECKS)
+
+views-fast: $(FAST_DEF) $(FAST_GDS)
+	AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory revision-views VIEWS_REVISION=fast \
+	    VIEWS_ODB=$(FAST_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_fast/parasitics \
+	    FINAL_DEF=$(FAST_DEF) FINAL_GDS=$(FAST_GDS)
+
+# Pictures of the placed and routed grade, and its congestion after the tree
+FAST_PICTURE := runs/aon_matcher_fast_placed.png
+FAST_ROUTED_PICTURE := runs/aon_matcher_fast_routed.png
+FAST_CONGESTION := runs/fast_congestion.png
+
+.PHONY: fast-pictures
+
+fast-pictures: $(FAST_PICTURE) $(FAST_ROUTED_PICTURE) $(FAST_CONGESTION)
+
+$(FAST_PICTURE): $(FAST_PLACED_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(FAST_PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl
+
+$(FAST_ROUTED_PICTURE): $(FAST_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(FAST_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl
+
+$(FAST_CONGESTION): $(FAST_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_prepare.tcl
+	CONGESTION_DEF=$(FAST_RESULTS)/4_cts.def CONGESTION_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >build/fast/congestion.log 2>&1 \
+	    || { tail -20 build/fast/congestion.log; exit 1; }
+	@grep "^Congestion:" build/fast/congestion.log
+

@@ -7,13 +7,16 @@ import subprocess
 import sys
 from pathlib import Path
 
-STEPS = ("synthesis", "fix-synthesis", "base-layout", "eco-layout", "fix-layout", "eco-fix-layout",
-         "signoff-base", "signoff-eco", "signoff-fix", "signoff-eco-fix",
-         "base-checks", "eco-checks", "fix-checks", "eco-fix-checks", "handoff")
+STEPS = ("synthesis", "fix-synthesis", "fast-synthesis", "base-layout", "eco-layout", "fix-layout",
+         "eco-fix-layout", "release-defs", "fast-layout", "signoff-base", "signoff-fast", "signoff-eco",
+         "signoff-fix", "signoff-eco-fix", "base-checks", "eco-checks", "fast-checks", "fix-checks",
+         "eco-fix-checks", "handoff")
 VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco",
-            "signoff-fix": "aon_matcher-fix", "signoff-eco-fix": "aon_matcher-eco_fix"}
+            "signoff-fix": "aon_matcher-fix", "signoff-eco-fix": "aon_matcher-eco_fix",
+            "signoff-fast": "aon_matcher_fast"}
 REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json",
-           "signoff-fix": "build/signoff_fix/report.json", "signoff-eco-fix": "build/signoff_eco_fix/report.json"}
+           "signoff-fix": "build/signoff_fix/report.json", "signoff-eco-fix": "build/signoff_eco_fix/report.json",
+           "signoff-fast": "build/signoff_fast/report.json"}
 CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
                          r"|slvt_share .*|hold_cells .*|standard_cells .*|spare_area_pct .*|spare_groups .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
                          r"|equiv: PASS.*|Checking .*)$")
@@ -61,7 +64,7 @@ def main():
             problems.append(f"{name} is not signed off")
 
     # Give the own checks' summary lines
-    for label in ("base-checks", "eco-checks", "fix-checks", "eco-fix-checks"):
+    for label in ("base-checks", "eco-checks", "fix-checks", "eco-fix-checks", "fast-checks"):
         log = steps_dir / f"{label}.log"
         if log.exists():
             print(f"  {label}:")
@@ -72,7 +75,7 @@ def main():
     if problems:
         print("signoff-summary: NOT SIGNED OFF: " + "; ".join(problems))
         return 1
-    print("signoff-summary: all four revisions SIGNOFF PASS and every own check passed")
+    print("signoff-summary: all four revisions and the 900 MHz grade SIGNOFF PASS, every own check passed")
     return 0
 
 
