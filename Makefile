@@ -223,7 +223,9 @@ scan-shift: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF)
 
 # Test command of the project. The 800 MHz checks and the 900 MHz grade's
-# share no build folder, so they run side by side, each in order.
+# share no build folder, so they run side by side. Each side runs its
+# targets in order with -j1, because the stock flow's stages must not run
+# in parallel.
 CI_BASE := tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check \
 	early xprop-gates scan-shift equiv-placed
 CI_FAST := fast-function fast-synth fast-ci-flow fast-place fast-check fast-early
@@ -234,10 +236,10 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-base ci-fast
 
 ci-base:
-	$(MAKE) --no-print-directory $(CI_BASE)
+	$(MAKE) --no-print-directory -j1 $(CI_BASE)
 
 ci-fast:
-	$(MAKE) --no-print-directory $(CI_FAST)
+	$(MAKE) --no-print-directory -j1 $(CI_FAST)
 
 # Fix revisions. Their largest add size is a patch that applies to a copy of
 # the RTL and the model, so that the frozen sources still rebuild the base.
