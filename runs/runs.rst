@@ -40,6 +40,11 @@ Same, late change      ``04d7511``  ECO sign-off  +74.8      0         +12.8    
 Metal-only fix         ``04d7511``  ECO sign-off  +74.8      0         +12.8      0           0    0 cells changed, 5 nets, PASS
 Same, on late change   ``04d7511``  ECO sign-off  +74.8      0         +12.8      0           0    0 cells changed, 5 nets, PASS
 Release 1.2, four      ``7908529``  sign-off      +74.8      0         +12.8      0           0    four revisions PASS, 7,666 s
+900 MHz, old netlist   .            global route  +26.0      0         -54.0      0           .    1.25 ns netlist, placed -64.6
+900 MHz grade          ``d411eec``  synthesis     0 (est.)   .         .          .           .    37,280 cells, 5,400.8 um2
+900 MHz grade          ``d411eec``  global route  +49.6      0         -63.0      0           .    placed -38.4 ps, SLVT 10.2%
+900 MHz grade          ``d411eec``  final         +72.9      0         +12.6      0           .    hold repaired on routes
+900 MHz grade, record  ``d411eec``  sign-off      +82.3      0         +11.5      0           0    6,482.6 um2, 48.6 mW, PASS
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -53,3 +58,8 @@ are whole
 release 1.2. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
+
+The 900 MHz rows are the grade's development runs at 1.111 ns
+(``runs/fast.rst``). Its global route rows give hold before the routed
+repair, and the old-netlist row placed the fix revisions' 1.25 ns netlist
+with the grade's settings, by hand and outside make.

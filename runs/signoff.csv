@@ -71,3 +71,21 @@ aon_matcher-fix,setup_slack_ns,0.074755
 aon_matcher-fix,synth_cells,36324
 aon_matcher-fix,timed_endpoints,33022
 aon_matcher-fix,wire_length_um,483252
+aon_matcher_fast,bench_cycles,42730
+aon_matcher_fast,bench_event_interval,1.997
+aon_matcher_fast,bench_first_leg_cycles,8
+aon_matcher_fast,bench_judge_interval,1
+aon_matcher_fast,bench_status_cycles,25
+aon_matcher_fast,cell_area_um2,6482.56
+aon_matcher_fast,core_area_um2,37907.7
+aon_matcher_fast,die_area_um2,39710.7
+aon_matcher_fast,excepted_endpoints,4
+aon_matcher_fast,exceptions,4
+aon_matcher_fast,hold_slack_ns,0.011539
+aon_matcher_fast,max_delays_ns,0.611
+aon_matcher_fast,period_ns,1.111
+aon_matcher_fast,power_mw,48.6248
+aon_matcher_fast,setup_slack_ns,0.082296
+aon_matcher_fast,synth_cells,37280
+aon_matcher_fast,timed_endpoints,33012
+aon_matcher_fast,wire_length_um,466687
