@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it. A second review of the plan added R12 to R15, and a review of the gated
 SRAM clocks, their tree branches and the chains stitched by clock leaf
 added R16 to R19. A review of release 1.2's spare cells and its change of
-the largest add size, made in metal only, added R20 to R22. Each row gives the
+the largest add size, made in metal only, added R20 to R22. A review of the
+plan for the 900 MHz grade added R23 to R26. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
@@ -196,3 +197,45 @@ every revision. The fix revisions run them on the cases in
        for both records before the next reset.
      - ``+test=reset`` on the fix revisions, which fails a decode of
        ``size[31:25]``.
+   * - R23
+     - A speed change in the shared RTL makes ``make signoff`` synthesize
+       and route the 800 MHz base again, so the metal-only fixes land on a
+       base that was never frozen, and a speed edit beside the size patch's
+       hunks stops that patch from applying.
+     - High
+     - The 800 MHz RTL, constraints and flow settings stay as they are. The
+       grade has its own copy of the sources, made by ``make fast-source``,
+       and flow settings of its own in ``flow/config_fast.mk``. It needed
+       no speed patch.
+     - ``make release-defs`` in ``make signoff``, which compares the four
+       800 MHz final DEFs with release 1.2's sums before any sign-off. The
+       grade's proof against the size-patched RTL.
+   * - R24
+     - With a pending row for the grade, a release-mode run of its sign-off
+       fails and the step runner stops before the later checks and views.
+     - Medium
+     - While the grade has a pending row its sign-off runs without
+       ``--release`` (``SIGNOFF_FAST_FLAGS``), and the release says that the
+       grade is not signed off. The grade closed, so no row was needed.
+     - The step log of the release run.
+   * - R25
+     - The floorplan check holds the synthesized netlist to 53% of the core
+       within half a point, about 217 um2 above the fix netlist, while the
+       grade's cell-area goal allows more, so a netlist that meets every
+       goal could fail the check.
+     - Medium
+     - The check stays as it is, so the grade's synthesized cells must stay
+       within about 5,530 um2. The 6,800 um2 goal bounds the placed cells.
+     - ``make fast-check`` in CI, and the grade's routed checks (53.15% with
+       5,400.8 um2).
+   * - R26
+     - The fix revisions' design file gives 1.25 ns, synthesis reads the
+       constraints without a mode, and the reset input's bound of 750 ps is
+       written as a number, so the grade would be benched, synthesized and
+       constrained at 1.25 ns.
+     - Medium
+     - The grade has its own design file at 1.111 ns. ``AON_PERIOD_PS``
+       gives the period to the constraints, synthesis, the flow and the
+       views, and the reset bound is the period less the link budget.
+     - The grade's power check, its synthesis log (``FLOW-040`` at
+       1,111 ps) and the reset bound of 611 ps in its sign-off.

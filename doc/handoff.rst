@@ -1,7 +1,8 @@
 Calamander-AON hand-off
 =======================
 
-``aon_matcher`` is delivered as four routed revisions. The base revision
+``aon_matcher`` is delivered as four routed revisions for the chip's
+800 MHz product and one grade for its 900 MHz product. The base revision
 meets the port budgets and the pin positions of the book partition's
 present floorplan. The late-change revision (``eco``) is an I/O ECO of the
 routed base database. It takes 625 ps on the event inputs and the leg
@@ -23,6 +24,15 @@ netlist, scan chains included. Each fix revision's chains are proved equal
 to its start revision's with ``scan_en`` high, and each revision is proved
 equal to its own RTL. Each passed the whole sign-off at its own budgets.
 
+The 900 MHz product takes the grade ``aon_matcher_fast``. It is a layout of
+its own at a period of 1.111 ns in the same slot as ``base``: the same
+outline, macros, pin positions, pin order and port budgets. It rejects an
+add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does and behaves as
+``fix`` at every port, cycle for cycle, but its cells, placement and clock
+tree are its own. Its netlist is proved equal to the RTL of the fix
+revisions, and it passed the whole sign-off at 1.111 ns. No late change
+exists for it.
+
 Building the views
 ------------------
 
@@ -31,8 +41,8 @@ with::
 
    make signoff
 
-This rebuilds the block from the RTL, signs off the four revisions, runs the
-own checks and ends with the views of all four. After a sign-off run,
+This rebuilds the block from the RTL, signs off the four revisions and the
+900 MHz grade, runs the own checks and ends with the views of all five. After a sign-off run,
 ``make handoff`` builds and checks only the views. Each revision's views lie
 in a folder of its own, and every file name carries the revision:
 
@@ -43,6 +53,7 @@ Revision       Folder                                    File name stem
 ``eco``        ``build/handoff/aon_matcher_eco``         ``aon_matcher_eco``
 ``fix``        ``build/handoff/aon_matcher_fix``         ``aon_matcher_fix``
 ``eco_fix``    ``build/handoff/aon_matcher_eco_fix``     ``aon_matcher_eco_fix``
+900 MHz grade  ``build/handoff/aon_matcher_fast``        ``aon_matcher_fast``
 =============  ========================================  ========================
 
 Views of each revision
@@ -74,7 +85,7 @@ File                               Content
 
 The Liberty cell is ``aon_matcher`` in every revision, and its libraries
 are named by revision and corner, from ``aon_matcher_base_SS`` to
-``aon_matcher_eco_fix_FF``. The kit has one set of extraction rules, so the
+``aon_matcher_fast_FF``. The kit has one set of extraction rules, so the
 three SPEF files of a revision hold the same extraction.
 
 ``make signoff`` checks every folder against its revision's final DEF: the
@@ -92,7 +103,7 @@ pins are on the north edge on M5. Positions are the pin centres in um from
 the die's south-west corner. The die is 141.966 um wide and 279.720 um high.
 
 =====================================  =========================  ===================
-Pins                                   ``base``, ``fix``          ``eco``, ``eco_fix``
+Pins                                   ``base``, ``fix``, grade   ``eco``, ``eco_fix``
 =====================================  =========================  ===================
 ``ev_valid`` to ``ev_data[95]``        y 269.628 to 223.068       same
 ``ord_valid`` to ``ord_data[95]``      y 218.028 to 171.468       same
@@ -120,8 +131,9 @@ Scan ports                    500 ps    500 ps       At 10 ns in shift mode
 The budgets count from the mean arrival of ``clk`` at the block's
 registers. In the resolved constraints they are written against the clock
 pin of one register that lies nearest that mean, with a minimum delay of 0,
-a ``BUFx4`` driver on every input and 5 fF on every output. The period is
-1.25 ns in functional mode and 10 ns in scan shift mode, with 35 ps of setup
+a ``BUFx4`` driver on every input and 5 fF on every output. The 900 MHz
+grade has the budgets of ``base``. The period is 1.25 ns in functional mode
+(1.111 ns in the grade) and 10 ns in scan shift mode, with 35 ps of setup
 and 8 ps of hold uncertainty. ``scan_en`` is held at 0 in functional mode and
 at 1 in shift mode.
 
@@ -160,6 +172,31 @@ gives 493.6, 353.9 and 273.8 ps, and ``leg_data[0]`` 488.0, 345.7 and
 264.1 ps at SS, TT and FF. The fix revisions change no port path, so each
 has its start revision's port figures within 0.1 ps.
 
+The 900 MHz grade has a tree of its own. Its figures come from its sign-off
+run and its views.
+
+==================================  ==========  ==========  ==========
+Figure, 900 MHz grade               SS          TT          FF
+==================================  ==========  ==========  ==========
+Mean clock arrival at the           338.3 ps    246.1 ps    193.0 ps
+registers
+``leg_valid`` clock to output       504.4 ps    356.2 ps    270.8 ps
+``leg_data[0]`` clock to output     549.9 ps    387.4 ps    295.2 ps
+``ev_data[0]`` setup, hold          -120.7,     -102.2,     -85.7,
+                                    221.6 ps    169.8 ps    141.0 ps
+Minimum period                      1,032.7 ps  820.9 ps    727.0 ps
+==================================  ==========  ==========  ==========
+
+Its registers at the ports lie at most 9.0 ps from the mean arrival at SS.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds the 900 MHz grade and changes none of the four 800 MHz
+revisions: their final DEFs are the same files as in release 1.2, and so
+are their figures. The views of the four are written as before, and the
+resolved constraints give the same values.
+
 Changes from release 1.1
 ------------------------
 
@@ -185,12 +222,13 @@ Power
 -----
 
 The base revision takes 43.5 mW at the workload, of which 32 mW is the twelve
-macros' own figure from the specification (Power). The block's supply pins
+macros' own figure from the specification (Power). The 900 MHz grade takes
+48.6 mW, with the macros' figures scaled by 9/8 to 36 mW. The block's supply pins
 are its M8 straps, which run east to west every 21.6 um for each rail. Sign-off fed the grid only where your M9
 straps are taken to cross them: one M9 strap for each rail every 43.2 um,
 with VSS half a pitch from VDD. The chip's power plan must confirm that
 pitch or a finer one. A coarser M9 grid raises the block's IR drop above the
-1.11% of the worse rail that sign-off measured.
+1.11% of the worse rail that sign-off measured (1.25% in the 900 MHz grade).
 
 Estimates
 ---------

@@ -86,17 +86,17 @@ rise between 256 and 264 cycles after ``rst_n`` rises.
 Timing budgets
 --------------
 
-============================  ========  =====================================
-Item                          Base      Late change
-============================  ========  =====================================
-Event link input delay        500 ps    625 ps
-Order link input delay        500 ps    500 ps
-Leg link output delay         500 ps    625 ps
-Clock period, functional      1.25 ns   1.25 ns
-Clock period, scan shift      10 ns     10 ns
-Port driver                   BUFx4     BUFx4
-Port load                     5 fF      5 fF
-============================  ========  =====================================
+============================  ========  ============  ==============
+Item                          Base      Late change   900 MHz grade
+============================  ========  ============  ==============
+Event link input delay        500 ps    625 ps        500 ps
+Order link input delay        500 ps    500 ps        500 ps
+Leg link output delay         500 ps    625 ps        500 ps
+Clock period, functional      1.25 ns   1.25 ns       1.111 ns
+Clock period, scan shift      10 ns     10 ns         10 ns
+Port driver                   BUFx4     BUFx4         BUFx4
+Port load                     5 fF      5 fF          5 fF
+============================  ========  ============  ==============
 
 Delays count from the mean arrival of ``clk`` at the block's registers.
 ``scan_en`` is high only in scan shift mode and must be held low in
@@ -105,8 +105,8 @@ functional mode.
 Revisions and the largest add size
 ----------------------------------
 
-The block is delivered as four routed revisions. Two questions pick the one
-you take: whether the book partition's next floorplan is approved, and
+The 800 MHz block is delivered as four routed revisions. Two questions
+pick the one you take: whether the book partition's next floorplan is approved, and
 whether the chip rejects adds above 16,777,215 (2^24 - 1).
 
 ===========================  =====================  =====================
@@ -130,6 +130,22 @@ block took nothing from its copy. Cancels and configuration packets are not
 affected, whatever their size field holds. If the book partition never sends
 an add above 2^24 - 1, the two pairs of revisions behave the same at the
 ports.
+
+The faster product runs the partition at 900 MHz and takes the grade
+``aon_matcher_fast``. It is a separate base-layer build at 1.111 ns in the
+same slot: the outline, macros, pin positions, pin order and port budgets
+of ``base``, on the present floorplan of the book partition. It rejects an
+add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does, and behaves
+cycle for cycle as ``fix`` at every port. Its cells, placement and clock
+tree are its own, so none of its views may be mixed with those of the
+800 MHz revisions. The grade has no late-change revision.
+
+===========================  =====================  ======================
+Product                      Present floorplan      Next floorplan
+===========================  =====================  ======================
+800 MHz                      as in the table above  as in the table above
+900 MHz                      ``aon_matcher_fast``   none yet
+===========================  =====================  ======================
 
 Pin position
 ------------

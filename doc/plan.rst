@@ -278,8 +278,8 @@ each cycle.
 Clocking and modes
 ------------------
 
-There is one clock, ``clk``. Mode ``func`` runs it at 1.25 ns with
-``scan_en`` low. Mode ``shift`` runs it at 10 ns with ``scan_en`` high, so
+There is one clock, ``clk``. Mode ``func`` runs it at 1.25 ns (1.111 ns
+in the faster grade) with ``scan_en`` low. Mode ``shift`` runs it at 10 ns with ``scan_en`` high, so
 every flop loads its scan input and every clock gate is open.
 
 Every flop is a scan flop of the kit's ``SDFH`` family, swapped in after
@@ -496,3 +496,43 @@ base revision and the late change, and change nothing else. Their RTL and
 model are the released ones with one patch applied to a copy, so the frozen
 sources still rebuild the base, and their bench cases are generated with the
 same rule.
+
+Faster grade
+------------
+
+The chip's faster product runs this partition at 900 MHz, so the block has
+a second grade, ``aon_matcher_fast``, with ``clk`` at 1.111 ns in mode
+``func``. Scan shift stays at 10 ns. The grade takes the same slot in the
+chip as the 800 MHz block: the same outline, macros, pin positions and pin
+order, the same 500 ps budgets on every link, and the same corners,
+on-chip variation and uncertainty. It is a base-layer build of its own,
+with spare cells, full scan and clock gating as in the base revision, and
+it rejects an add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` and
+``eco_fix`` do.
+
+Its RTL and model are the released ones with the size patch of the fix
+revisions, applied to a copy of their own, so the 800 MHz sources and
+settings stay as they are and still rebuild release 1.2 exactly. One
+variable, ``AON_PERIOD_PS``, gives the functional period to the
+constraints, synthesis, layout and views. The reset input's bound follows
+from it as the period less the 500 ps link budget, 611 ps at 1.111 ns.
+
+At 1.111 ns the clock leaves 1,076 ps a cycle after the setup uncertainty,
+and every path of the timing budget above loses 139 ps, the port paths
+keeping 576 ps inside the block. The judge loop, the event update and the
+leg record are the paths that bind. Synthesis at the grade's own period
+rebuilds their carries and compares for speed, which cost 83 um2 of
+standard cells, so no change to the RTL's structure is needed.
+
+=================================  =================================
+Item                               Faster grade
+=================================  =================================
+Period, functional mode            1.111 ns
+Macro power, 256x128 and 256x32    3.375 mW and 1.125 mW
+Power at the workload              at most 54 mW
+Standard-cell area as placed       at most 6,800 um2
+Netlist fill of the core           53% within half a point, so at
+                                   most about 5,530 um2 synthesized
+Port registers from the mean       at most 55.5 ps (5% of the period)
+clock arrival
+=================================  =================================
