@@ -18,7 +18,8 @@ to a register.
 =============  =====  =====  =====  ==================================================
 Port           Dir    Width  Edge   Function
 =============  =====  =====  =====  ==================================================
-``clk``        in     1      north  Clock, 1.25 ns in functional mode
+``clk``        in     1      north  Clock, 1.25 ns in functional mode (1.111 ns in the
+                                    900 MHz grade)
 ``rst_n``      in     1      north  Reset request, active low, asynchronous
 ``scan_en``    in     1      north  Scan shift enable and clock-gate test enable
 ``scan_in``    in     8      north  Scan chain inputs

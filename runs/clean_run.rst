@@ -2,19 +2,67 @@ Clean rebuild of every revision
 ===============================
 
 ``make signoff`` rebuilds the block from the RTL in one command: synthesis
-of the RTL and of the fix revisions' patched copy, the base layout to GDS,
+of the RTL, of the fix revisions' patched copy and of the 900 MHz grade's
+copy, the base layout to GDS,
 the late-change ECO on a copy of the routed base database, the metal-only
 change on copies of both routed layouts, the whole sign-off of variants
 ``base``, ``eco``, ``fix`` and ``eco_fix``, the own checks of each routed
 layout with the proofs against the frozen layouts, and the hand-off views
-of every revision. Each release ran it from a fresh clone with ``build/``
+of every revision. Since release 1.3 it also lays out the grade and signs
+it off, and compares the four 800 MHz final DEFs with release 1.2's before
+any sign-off. Each release ran it from a fresh clone with ``build/``
 pointing at an empty folder, at 8 threads for the layout and the sign-off
 and 4 for synthesis and the views.
+
+Release 1.3
+-----------
+
+The release 1.3 run ran on commit ``d726e04`` with the sign-off in release
+mode, from a fresh clone with ``build/`` linked to an empty folder. It
+rebuilt the four 800 MHz revisions to the final DEFs of release 1.2, built
+the grade to the final DEF of its recording run, and ended
+``signoff-summary: all four revisions and the 900 MHz grade SIGNOFF PASS,
+every own check passed`` after 6,577 s. The sign-offs ran two at a time on
+7 threads each, which took each pair 28 to 32 minutes, against 25 to 28
+minutes for one run alone.
+
+================  ==========
+Step              ``d726e04``
+================  ==========
+synthesis         73 s
+fix-synthesis     73 s
+fast-synthesis    73 s
+base-layout       172 s
+eco-layout        31 s
+fix-layout        25 s
+eco-fix-layout    26 s
+release-defs      1 s
+fast-layout       145 s
+signoff-base      1,641 s, beside signoff-fast
+signoff-fast      1,892 s
+signoff-eco       1,745 s, beside signoff-fix
+signoff-fix       1,884 s
+signoff-eco-fix   1,755 s, beside the next three
+base-checks       118 s
+eco-checks        124 s
+fast-checks       140 s
+fix-checks        125 s
+eco-fix-checks    139 s
+handoff           161 s
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.2
 -----------
 
-The release 1.2 run is the record. It ran on commit ``7908529`` with the
+The release 1.2 run was the record of that release. It ran on commit ``7908529`` with the
 sign-off in release mode and rebuilt the four revisions: synthesis of the
 RTL and of the patched copy, the base layout with its spare cells, the late
 change, and the metal-only change on copies of both routed layouts, then

@@ -45,6 +45,7 @@ Release 1.2, four      ``7908529``  sign-off      +74.8      0         +12.8    
 900 MHz grade          ``d411eec``  global route  +49.6      0         -63.0      0           .    placed -38.4 ps, SLVT 10.2%
 900 MHz grade          ``d411eec``  final         +72.9      0         +12.6      0           .    hold repaired on routes
 900 MHz grade, record  ``d411eec``  sign-off      +82.3      0         +11.5      0           0    6,482.6 um2, 48.6 mW, PASS
+Release 1.3, five      ``d726e04``  sign-off      +74.8      0         +11.5      0           0    five PASS, 6,577 s; grade +82.3
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -54,8 +55,8 @@ own figures, and the sign-off rows the sign-off command's, on extracted
 parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
-``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as is
-release 1.2. The release 1.2 rows before it are development runs of
+``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as are
+releases 1.2 and 1.3. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
 
