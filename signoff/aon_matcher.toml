@@ -1,4 +1,5 @@
-include = ["signoff/aon_matcher.limits.toml", "signoff/block.toml", "signoff/$variant.toml"]
+include = ["signoff/aon_matcher.limits.toml", "signoff/block.toml", "signoff/feed_tall.toml",
+           "signoff/$variant.toml"]
 name = "aon_matcher-$variant"
 design = "$design"
 

@@ -1,5 +1,5 @@
 # 900 MHz grade
-include = ["signoff/aon_matcher_fast.limits.toml", "signoff/block.toml"]
+include = ["signoff/aon_matcher_fast.limits.toml", "signoff/block.toml", "signoff/feed_tall.toml"]
 name = "aon_matcher_fast"
 design = "fast/design.json"
 
