@@ -103,8 +103,9 @@ signoff:
 	@$(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco
 	@$(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix
 	@$(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix
-	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
 	@$(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast
+	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
+	@$(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide
 	@$(SIGNOFF_STEP) signoff-base $(PAIRMAKE) signoff-base & \
 	    $(SIGNOFF_STEP) signoff-fast $(PAIRMAKE) signoff-fast; second=$$?; wait $$!; first=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0
@@ -112,18 +113,21 @@ signoff:
 	    $(SIGNOFF_STEP) signoff-fix $(PAIRMAKE) signoff-fix; second=$$?; wait $$!; first=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0
 	@$(SIGNOFF_STEP) signoff-eco-fix $(PAIRMAKE) signoff-eco-fix & \
-	    { $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
-	      $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
-	      $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks; }; second=$$?; wait $$!; first=$$?; \
+	    $(SIGNOFF_STEP) signoff-wide $(PAIRMAKE) signoff-wide; second=$$?; wait $$!; first=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0
-	@$(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks
-	@$(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks
+	@{ $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
+	   $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
+	   $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks; } & \
+	    { $(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks && \
+	      $(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks && \
+	      $(SIGNOFF_STEP) wide-checks $(SUBMAKE) wide-checks; }; second=$$?; wait $$!; first=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0
 	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
 
-# Compare the 800 MHz revisions' final DEFs with release 1.2's
-release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF)
-	sha256sum -c runs/release_1_2.sha256
+# Compare the frozen revisions' final DEFs with release 1.3's
+release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF)
+	sha256sum -c runs/release_1_3.sha256
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
@@ -148,10 +152,12 @@ HOLD_LIMIT ?=
 SPARE_AREA_LIMIT_PCT ?= 1.5
 SPARE_REACH_UM ?= 25
 LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_OUTLINE ?=
 
 layout-checks: $(LAYOUT_DEF)
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DEF) $(SYNTH_NETLIST) $(LAYOUT_CONFIG) \
-	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM)) --spare-reach-um $(SPARE_REACH_UM)
+	    $(if $(LEG_FREE_UM),--leg-free-um $(LEG_FREE_UM)) $(if $(LAYOUT_OUTLINE),--outline $(LAYOUT_OUTLINE)) \
+	    --spare-reach-um $(SPARE_REACH_UM)
 	python3 scripts/scan_shift_check.py --def $(LAYOUT_DEF) --logs $(FLOW_LOGS) --work $(CHECKS_WORK)/scan_shift
 	python3 scripts/xprop_check.py --netlist $(CHECKS_WORK)/scan_shift/placed.v --work $(CHECKS_WORK)/xprop $(XPROP_ARGS)
 	python3 scripts/cell_report.py $(CHECKS_WORK)/scan_shift/placed.v --liberty $(LAYOUT_LIBS) \
@@ -222,24 +228,29 @@ xprop-gates: $(SYNTH_NETLIST)
 scan-shift: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF)
 
-# Test command of the project. The 800 MHz checks and the 900 MHz grade's
-# share no build folder, so they run side by side. Each side runs its
-# targets in order with -j1, because the stock flow's stages must not run
-# in parallel.
+# Test command of the project. The 800 MHz checks, the 900 MHz grade's and
+# the turned slot's share no build folder once the fix revisions' sources
+# are copied, so they run side by side. Each side runs its targets in order
+# with -j1, because the stock flow's stages must not run in parallel.
 CI_BASE := tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check \
 	early xprop-gates scan-shift equiv-placed
 CI_FAST := fast-function fast-synth fast-ci-flow fast-place fast-check fast-early
+CI_WIDE := wide-function fix-synth wide-ci-flow wide-place wide-check wide-early
 
-.PHONY: ci-base ci-fast
+.PHONY: ci-base ci-fast ci-wide
 
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-base ci-fast
+	$(MAKE) --no-print-directory fix-source
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-base ci-fast ci-wide
 
 ci-base:
 	$(MAKE) --no-print-directory -j1 $(CI_BASE)
 
 ci-fast:
 	$(MAKE) --no-print-directory -j1 $(CI_FAST)
+
+ci-wide:
+	$(MAKE) --no-print-directory -j1 $(CI_WIDE)
 
 # Fix revisions. Their largest add size is a patch that applies to a copy of
 # the RTL and the model, so that the frozen sources still rebuild the base.
@@ -306,8 +317,8 @@ views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 
 .PHONY: views views-eco handoff revision-views
 
-# Views of every revision and of the 900 MHz grade
-handoff: views views-eco views-fix views-eco-fix views-fast
+# Views of every revision, the 900 MHz grade and the turned slot
+handoff: views views-eco views-fix views-eco-fix views-fast views-wide
 
 views: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
@@ -619,3 +630,141 @@ $(FAST_CONGESTION): $(FAST_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_pr
 	    || { tail -20 build/fast/congestion.log; exit 1; }
 	@grep "^Congestion:" build/fast/congestion.log
 
+
+# Block in the turned slot. It lays out the fix revisions' function at
+# 800 MHz in an outline twice as wide as high, with its own pins, macro row
+# and power feed, under the settings of its flow variant, so that the five
+# frozen revisions keep theirs.
+WIDE_DESIGN := wide/design.json
+WIDE_CONFIG := flow/config_wide.mk
+WIDE_NETLIST := $(shell sed -n 's/^export SYNTH_NETLIST_FILES *= *\$$(PROJECT_DIR)\///p' $(WIDE_CONFIG))
+WIDE_SYNTH_DIR := $(patsubst %/,%,$(dir $(WIDE_NETLIST)))
+WIDE_RESULTS := $(CURDIR)/build/wide_layout/results/asap7/aon_matcher/wide
+WIDE_LOGS := $(CURDIR)/build/wide_layout/logs/asap7/aon_matcher/wide
+WIDE_REPORTS := $(CURDIR)/build/wide_layout/reports/asap7/aon_matcher/wide
+WIDE_PLACED_DEF := $(WIDE_RESULTS)/3_place.def
+WIDE_DEF := $(WIDE_RESULTS)/6_final.def
+WIDE_GDS := $(WIDE_RESULTS)/6_final.gds
+WIDE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(WIDE_CONFIG) \
+	WORK_HOME=$(CURDIR)/build/wide_layout FLOW_VARIANT=wide OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
+WIDE_FLOORPLAN_SCRIPTS := $(WIDE_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins_wide.tcl \
+	flow/macros_wide.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+WIDE_CHECKS = SYNTH_DIR=$(WIDE_SYNTH_DIR) SYNTH_RTL="$(FIX_RTL)" FLOW_LOGS=$(WIDE_LOGS) \
+	LAYOUT_CONFIG=$(WIDE_CONFIG) LAYOUT_OUTLINE=wide XPROP_ARGS="--cases tests/cases/fix --model $(FIX_SOURCE)/model"
+SIGNOFF_WIDE_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: wide-function wide-floorplan wide-place wide-grt wide wide-ci-flow wide-check wide-early \
+	signoff-wide wide-checks views-wide wide-pictures
+
+# The netlist that the derivative takes is synthesized by its own target
+ifneq ($(SYNTH_DIR),$(WIDE_SYNTH_DIR))
+ifeq ($(WIDE_SYNTH_DIR),$(FIX_WORK)/synth)
+$(WIDE_NETLIST): $(FIX_STAMP)
+	$(MAKE) --no-print-directory fix-synth
+endif
+endif
+
+# Bench the fix revisions' copy under the derivative's configuration
+wide-function: $(FIX_STAMP)
+	signoff run signoff/aon_matcher_wide.toml --only lock,design,bench -j 4 --out build/ci/wide_function
+
+# Layout, stage by stage as the base's
+$(WIDE_RESULTS)/1_synth.odb: $(WIDE_NETLIST) $(SYNTH_SDC) flow/config.mk $(WIDE_CONFIG)
+	@mkdir -p $(WIDE_RESULTS)
+	cp $(WIDE_NETLIST) $(WIDE_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(WIDE_RESULTS)/1_2_yosys.sdc
+	$(WIDE_FLOW) do-1_synth
+
+$(WIDE_RESULTS)/2_floorplan.odb: $(WIDE_RESULTS)/1_synth.odb $(WIDE_FLOORPLAN_SCRIPTS)
+	$(WIDE_FLOW) do-floorplan
+
+$(WIDE_RESULTS)/3_3_place_gp.odb: $(WIDE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl
+	$(WIDE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(WIDE_RESULTS)/3_place.odb: $(WIDE_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
+	$(WIDE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(WIDE_PLACED_DEF): $(WIDE_RESULTS)/3_place.odb
+
+$(WIDE_RESULTS)/4_cts.odb: $(WIDE_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(WIDE_FLOW) do-cts
+
+$(WIDE_RESULTS)/5_1_grt.odb: $(WIDE_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(WIDE_FLOW) do-5_1_grt
+
+$(WIDE_RESULTS)/5_route.odb: $(WIDE_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	$(WIDE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(WIDE_DEF): $(WIDE_RESULTS)/5_route.odb flow/top_layer_rc.tcl
+	$(WIDE_FLOW) do-finish
+
+$(WIDE_GDS): $(WIDE_DEF)
+	$(WIDE_FLOW) do-gds
+
+wide-floorplan: $(WIDE_RESULTS)/2_floorplan.odb
+
+wide-place: $(WIDE_RESULTS)/3_place.odb
+
+wide-grt: $(WIDE_RESULTS)/5_1_grt.odb
+
+wide: $(WIDE_DEF) $(WIDE_GDS)
+
+# Checks of the placed derivative, as CI runs them on the base
+wide-ci-flow: $(WIDE_RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_flow_logs.py $(WIDE_LOGS)
+
+wide-check: $(WIDE_PLACED_DEF)
+	openroad -python -exit scripts/check_floorplan.py $(WIDE_PLACED_DEF) $(WIDE_NETLIST) $(WIDE_CONFIG) \
+	    --outline wide --spare-reach-um $(SPARE_REACH_UM)
+
+wide-early: $(WIDE_PLACED_DEF)
+	signoff run signoff/aon_matcher_wide.toml --early $(WIDE_PLACED_DEF) --out build/wide_layout/early
+
+# Whole sign-off, own checks and hand-off views of the routed derivative
+signoff-wide: $(WIDE_DEF) $(WIDE_GDS) fix-synth
+	signoff run signoff/aon_matcher_wide.toml $(SIGNOFF_WIDE_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_wide
+
+wide-checks: $(WIDE_DEF) fix-synth
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(WIDE_DEF) CHECKS_WORK=build/checks_wide HOLD_LIMIT=2000 \
+	    $(WIDE_CHECKS)
+
+views-wide: $(WIDE_DEF) $(WIDE_GDS)
+	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=wide \
+	    VIEWS_ODB=$(WIDE_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_wide/parasitics \
+	    FINAL_DEF=$(WIDE_DEF) FINAL_GDS=$(WIDE_GDS)
+
+# Pictures of the placed and routed derivative, and its congestion after
+# the tree
+WIDE_PICTURE := runs/aon_matcher_wide_placed.png
+WIDE_ROUTED_PICTURE := runs/aon_matcher_wide_routed.png
+WIDE_CONGESTION := runs/wide_congestion.png
+
+wide-pictures: $(WIDE_PICTURE) $(WIDE_ROUTED_PICTURE) $(WIDE_CONGESTION)
+
+$(WIDE_PICTURE): $(WIDE_PLACED_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(WIDE_PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl
+
+$(WIDE_ROUTED_PICTURE): $(WIDE_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(WIDE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl
+
+$(WIDE_CONGESTION): $(WIDE_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_prepare.tcl
+	@mkdir -p build/wide_layout
+	CONGESTION_DEF=$(WIDE_RESULTS)/4_cts.def CONGESTION_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >build/wide_layout/congestion.log 2>&1 \
+	    || { tail -20 build/wide_layout/congestion.log; exit 1; }
+	@grep "^Congestion:" build/wide_layout/congestion.log
+
+# Worst path of each class on a stage of the derivative's layout
+CLASSES_STAGE ?= 3_place
+CLASSES_CLOCKS ?= ideal
+CLASSES_WIRES ?= placement
+
+.PHONY: wide-classes
+
+wide-classes:
+	@mkdir -p build/wide_layout/classes
+	CLASSES_ODB=$(CLASSES_STAGE).odb CLASSES_SDC=$(CLASSES_STAGE).sdc CLASSES_CLOCKS=$(CLASSES_CLOCKS) \
+	    CLASSES_WIRES=$(CLASSES_WIRES) $(WIDE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl \
+	    >build/wide_layout/classes/$(CLASSES_STAGE).log 2>&1 \
+	    || { tail -20 build/wide_layout/classes/$(CLASSES_STAGE).log; exit 1; }
+	@grep -E "^Path classes:|^(worst|tns)" build/wide_layout/classes/$(CLASSES_STAGE).log

@@ -76,6 +76,26 @@ foreach entry [lsort -integer -index 3 $gate_pins] {
   }
 }
 
+# Where a span is set, split each row's gates from the west wherever they
+# spread further along it
+if {[info exists ::env(AON_SRAM_BRANCH_SPAN_UM)] && $::env(AON_SRAM_BRANCH_SPAN_UM) ne ""} {
+  set span [expr {$::env(AON_SRAM_BRANCH_SPAN_UM) * $dbu}]
+  set row_branches $branches
+  set branches {}
+  foreach row $row_branches {
+    set first_x ""
+    foreach entry [lsort -integer -index 2 $row] {
+      set pin_x [lindex $entry 2]
+      if {$first_x ne "" && $pin_x - $first_x <= $span} {
+        lset branches end [concat [lindex $branches end] [list $entry]]
+      } else {
+        lappend branches [list $entry]
+        set first_x $pin_x
+      }
+    }
+  }
+}
+
 # Drive each row from a branch of its own: a buffer beside the row's middle
 # gate, fed from a trunk buffer of the tree through a chain of delay
 # buffers, sized so that the SRAMs are clocked at the registers' mean
