@@ -5,6 +5,7 @@
 #
 # The late change moves the leg link 60 um south, so its layout passes
 # --leg-free-um 10, the corner keep-out alone, in place of the base's 70 um.
+# The block in the turned slot passes --outline wide with flow/config_wide.mk.
 
 import argparse
 import glob
@@ -19,6 +20,7 @@ UTILIZATION = 0.53
 ASPECT_RATIO = 2.0
 WEST_LAYER = "M4"
 NORTH_LAYER = "M5"
+EAST_LAYER = "M4"
 CORNER_KEEPOUT_UM = 10.0
 LEG_MOVE_UM = 60.0
 CHAIN_COUNT = 8
@@ -108,7 +110,7 @@ def netlist_area(database, netlist):
     return total
 
 
-def check_outline(block, database, netlist, dbu):
+def check_outline(block, database, netlist, dbu, outline):
     core = block.getCoreArea()
     width = core.dx() / dbu
     height = core.dy() / dbu
@@ -117,39 +119,68 @@ def check_outline(block, database, netlist, dbu):
     report("utilization", abs(utilization - UTILIZATION) <= 0.005,
            f"{100 * utilization:.2f}% of the {width:.3f} x {height:.3f} um core by the synthesized netlist,"
            " target 53%")
+    if outline == "wide":
+        ratio = width / height
+        report("aspect ratio", abs(ratio - ASPECT_RATIO) <= 0.01 * ASPECT_RATIO,
+               f"width {ratio:.3f} times the height, target 2")
+        return
     ratio = height / width
     report("aspect ratio", abs(ratio - ASPECT_RATIO) <= 0.01 * ASPECT_RATIO,
            f"height {ratio:.3f} times the width, target 2")
 
 
-def check_pins(block, dbu, leg_free_um):
+def check_config(settings, config, outline):
+    size = settings.get("AON_CORE_SIZE_UM", "")
+    pins = settings.get("IO_CONSTRAINTS", "")
+    try:
+        width, height = (float(value) for value in size.split())
+        by_size = "wide" if width > height else "tall"
+    except ValueError:
+        by_size = None
+    by_pins = ("wide" if pins.endswith("pins_wide.tcl") else "tall") if pins else None
+    if by_size == by_pins == outline:
+        return
+    report("outline", False, f"--outline {outline}, but {config} sets a core of {size or 'no size'} um"
+           f" and pins from {os.path.basename(pins) or 'no script'}")
+
+
+def all_links(block):
+    return link_ports(block, "ev") + link_ports(block, "ord") + link_ports(block, "leg")
+
+
+def check_pins(block, dbu, outline, leg_free_um):
     die = block.getDieArea()
     tech = block.getDataBase().getTech()
     keepout = round(CORNER_KEEPOUT_UM * dbu)
 
-    # West edge
-    west = link_ports(block, "ev") + link_ports(block, "ord") + link_ports(block, "leg")
-    north = ["clk", "rst_n", "scan_en"] + [f"scan_in[{i}]" for i in range(CHAIN_COUNT)] \
+    # Links on the long edge, clock, reset and scan on the short one
+    links = all_links(block)
+    control = ["clk", "rst_n", "scan_en"] + [f"scan_in[{i}]" for i in range(CHAIN_COUNT)] \
         + [f"scan_out[{i}]" for i in range(CHAIN_COUNT)]
-    named = set(west) | set(north)
+    named = set(links) | set(control)
     others = sorted(b.getName() for b in block.getBTerms()
                     if b.getName() not in named and b.getSigType() not in ("POWER", "GROUND"))
-    report("port list", not others and len(west) == 2 * 98 + 130,
-           f"{len(west)} link ports, {len(north)} north ports, unexpected {others[:4]}")
+    control_edge = "north" if outline == "tall" else "east"
+    report("port list", not others and len(links) == 2 * 98 + 130,
+           f"{len(links)} link ports, {len(control)} {control_edge} ports, unexpected {others[:4]}")
 
-    for edge, ports, layer_name in (("west", west, WEST_LAYER), ("north", north, NORTH_LAYER)):
+    if outline == "tall":
+        edges = (("west", links, WEST_LAYER), ("north", control, NORTH_LAYER))
+    else:
+        edges = (("north", links, NORTH_LAYER), ("east", control, EAST_LAYER))
+    for edge, ports, layer_name in edges:
         missing, wrong_side, wrong_layer, off_track, in_corner = [], [], [], [], []
         layer = tech.findLayer(layer_name)
         grid = block.findTrackGrid(layer)
-        tracks = set(grid.getGridY() if edge == "west" else grid.getGridX())
+        tracks = set(grid.getGridY() if edge in ("west", "east") else grid.getGridX())
         for name in ports:
             bterm = block.findBTerm(name)
             box = pin_box(bterm) if bterm else None
             if box is None:
                 missing.append(name)
                 continue
-            if edge == "west":
-                on_side = box.xMin() == die.xMin()
+            if edge in ("west", "east"):
+                on_side = box.xMin() == die.xMin() if edge == "west" else box.xMax() == die.xMax()
                 centre = (box.yMin() + box.yMax()) // 2
                 near_corner = box.yMin() < die.yMin() + keepout or box.yMax() > die.yMax() - keepout
             else:
@@ -171,23 +202,31 @@ def check_pins(block, dbu, leg_free_um):
         report(f"{edge} corner keep-out", not in_corner,
                f"within {CORNER_KEEPOUT_UM} um of a corner: {in_corner[:4]}")
 
-    # Order from north to south and from west to east
+    # Order along each edge
     def position(name, index):
         box = pin_box(block.findBTerm(name))
         return (box.yMin() + box.yMax()) / 2 if index else (box.xMin() + box.xMax()) / 2
 
-    placed_west = [p for p in west if block.findBTerm(p) and pin_box(block.findBTerm(p))]
-    by_place = sorted(placed_west, key=lambda p: -position(p, 1))
-    wrong = [(a, b) for a, b in zip(west, by_place) if a != b]
-    report("west pin order", not wrong and len(placed_west) == len(west),
-           "event, order and leg links north to south, valid, ready, data from bit 0"
-           + (f"; first mismatch {wrong[0][1]} where {wrong[0][0]} belongs" if wrong else ""))
-    placed_north = [p for p in north if block.findBTerm(p) and pin_box(block.findBTerm(p))]
-    by_place = sorted(placed_north, key=lambda p: position(p, 0))
-    wrong = [(a, b) for a, b in zip(north, by_place) if a != b]
-    report("north pin order", not wrong and len(placed_north) == len(north),
-           "clk, rst_n, scan_en, scan_in, scan_out west to east"
-           + (f"; first mismatch {wrong[0][1]} where {wrong[0][0]} belongs" if wrong else ""))
+    link_text = "event, order and leg links {}, valid, ready, data from bit 0"
+    control_text = "clk, rst_n, scan_en, scan_in, scan_out {}"
+    if outline == "tall":
+        orders = (("west", links, 1, -1, link_text.format("north to south")),
+                  ("north", control, 0, 1, control_text.format("west to east")))
+    else:
+        orders = (("north", links, 0, -1, link_text.format("east to west")),
+                  ("east", control, 1, -1, control_text.format("north to south")))
+    for edge, ports, index, sign, text in orders:
+        on_edge = placed_ports(block, ports)
+        by_place = sorted(on_edge, key=lambda p: sign * position(p, index))
+        wrong = [(a, b) for a, b in zip(ports, by_place) if a != b]
+        report(f"{edge} pin order", not wrong and len(on_edge) == len(ports),
+               text + (f"; first mismatch {wrong[0][1]} where {wrong[0][0]} belongs" if wrong else ""))
+
+    if outline == "wide":
+        check_band_pins(block, dbu, control)
+        print("      no free span below the leg link is held on the wide outline, because its chip has"
+              " no late change to the leg link", flush=True)
+        return
 
     # Free span under the leg link
     lowest = min((pin_box(block.findBTerm(p)).yMin() for p in link_ports(block, "leg")
@@ -199,6 +238,31 @@ def check_pins(block, dbu, leg_free_um):
            f"{free:.3f} um, target {leg_free_um:g} um")
 
 
+def check_band_pins(block, dbu, control):
+    row = [find_macro(block, name) for _, west, east in macro_pairs() for name in (west, east)]
+    if None in row:
+        report("east pins beside the band", False, "macro missing")
+        return
+    row_top = max(m.getBBox().yMax() for m in row)
+    boxes = [(name, pin_box(block.findBTerm(name))) for name in placed_ports(block, control)]
+    low = [name for name, box in boxes if box.yMin() <= row_top]
+    lowest = min((box.yMin() for _, box in boxes), default=None)
+    report("east pins beside the band", not low and len(boxes) == len(control),
+           f"lowest pin from {lowest / dbu if lowest is not None else float('nan'):.3f} um, macro row up to"
+           f" {row_top / dbu:.3f} um, {len(boxes)} of {len(control)} placed, beside the macro row {low[:4]}")
+
+
+def placed_ports(block, ports):
+    return [p for p in ports if block.findBTerm(p) and pin_box(block.findBTerm(p))]
+
+
+def macro_pairs():
+    pairs = [(f"banks {2 * p} and {2 * p + 1}", f"g_bank[{2 * p}].u_slice.u_sram.u_macro",
+              f"g_bank[{2 * p + 1}].u_slice.u_sram.u_macro") for p in range(4)]
+    pairs.append(("entry pair", "u_list_mgr.u_entry_lo.u_macro", "u_list_mgr.u_entry_hi.u_macro"))
+    return pairs
+
+
 def find_macro(block, path):
     for inst in block.getInsts():
         if inst.getMaster().isBlock() and plain(inst.getName()) == path:
@@ -206,7 +270,7 @@ def find_macro(block, path):
     return None
 
 
-def check_macros(block, dbu, settings):
+def check_macros(block, dbu, settings, outline):
     core = block.getCoreArea()
     rows = block.getRows()
     site = rows[0].getSite()
@@ -238,9 +302,9 @@ def check_macros(block, dbu, settings):
     report("macro overlap", not overlaps, f"overlapping pairs: {overlaps[:3]}")
 
     # Face-to-face pairs, west macro mirrored
-    pairs = [(f"banks {2 * p} and {2 * p + 1}", f"g_bank[{2 * p}].u_slice.u_sram.u_macro",
-              f"g_bank[{2 * p + 1}].u_slice.u_sram.u_macro") for p in range(4)]
-    pairs.append(("entry pair", "u_list_mgr.u_entry_lo.u_macro", "u_list_mgr.u_entry_hi.u_macro"))
+    pairs = macro_pairs()
+    if outline == "wide":
+        pairs.append(("narrow pair", "u_list_mgr.u_htc.u_macro", "u_list_mgr.u_free.u_macro"))
     for label, left_name, right_name in pairs:
         left, right = find_macro(block, left_name), find_macro(block, right_name)
         if left is None or right is None:
@@ -252,6 +316,17 @@ def check_macros(block, dbu, settings):
         channel = (right.getBBox().xMin() - left.getBBox().xMax()) / dbu
         report(f"pair of {label}", facing,
                f"west {left.getOrient()}, east {right.getOrient()}, pins facing across {channel:.3f} um")
+
+    if outline == "wide":
+        check_wide_row(block, dbu, settings, macros)
+    else:
+        check_tall_rows(block, dbu)
+    check_keepouts(block, dbu, settings, macros)
+
+
+def check_tall_rows(block, dbu):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite()
 
     # Rows from the north: depth row A, depth row B, south row on the south edge
     height = 84 * dbu
@@ -276,7 +351,86 @@ def check_macros(block, dbu, settings):
     report("east side", east_gap < site.getWidth() / dbu and west_column > 0,
            f"{east_gap:.3f} um from the east core edge, west column {west_column:.3f} um")
 
-    # Keep-outs round the macros
+
+def span(macros):
+    return min(m.getBBox().xMin() for m in macros), max(m.getBBox().xMax() for m in macros)
+
+
+def check_wide_row(block, dbu, settings, macros):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite()
+    pairs = [(find_macro(block, west), find_macro(block, east)) for _, west, east in macro_pairs()]
+    narrow = [find_macro(block, f"u_list_mgr.u_{n}.u_macro") for n in ("htc", "free")]
+    row = [m for pair in pairs for m in pair]
+    if None in row + narrow:
+        report("macro row", False, "macro missing")
+        return
+
+    # One row on the south core edge
+    row_top = max(m.getBBox().yMax() for m in row)
+    report("macro row", all(m.getBBox().yMin() == core.yMin() for m in row),
+           f"{len(row)} macros of 256x128 on the south core edge, up to {row_top / dbu:.3f} um")
+
+    # Pairs from the east: banks 0 and 1 first, the entry pair last
+    in_order = all(span(east)[0] >= span(west)[1] for east, west in zip(pairs, pairs[1:]))
+    channels = [(east.getBBox().xMin() - west.getBBox().xMax()) / dbu for west, east in pairs]
+    backs = [(span(east)[0] - span(west)[1]) / dbu for east, west in zip(pairs, pairs[1:])]
+    report("row order", in_order,
+           "banks 0 and 1, 2 and 3, 4 and 5, 6 and 7, then the entry pair, east to west; depth channels "
+           + ", ".join(f"{c:.3f}" for c in channels[:4]) + f" um, walk channel {channels[4]:.3f} um, backs "
+           + ", ".join(f"{b:.3f}" for b in backs) + " um apart")
+    east_gap = core.xMax() - pairs[0][1].getBBox().xMax()
+    west_gap = pairs[4][0].getBBox().xMin() - core.xMin()
+    report("row ends", 0 <= east_gap < site.getWidth() and 0 <= west_gap < site.getWidth(),
+           f"bank 1 {east_gap / dbu:.3f} um from the east core edge,"
+           f" entry_lo {west_gap / dbu:.3f} um from the west")
+
+    # Narrow pair above the entry pair and west of the links
+    link_boxes = [pin_box(block.findBTerm(p)) for p in placed_ports(block, all_links(block))]
+    link_west = min((box.xMin() for box in link_boxes), default=None)
+    narrow_west, narrow_east = span(narrow)
+    narrow_bottom = min(m.getBBox().yMin() for m in narrow)
+    entry_west, entry_east = span(pairs[4])
+    narrow_channel = (narrow[1].getBBox().xMin() - narrow[0].getBBox().xMax()) / dbu
+    report("narrow pair place", link_west is not None and narrow_east < link_west and narrow_bottom > row_top
+           and entry_west <= narrow_west and narrow_east <= entry_east,
+           f"{narrow_west / dbu:.3f} to {narrow_east / dbu:.3f} um over the entry pair's {entry_west / dbu:.3f}"
+           f" to {entry_east / dbu:.3f} um, {(narrow_bottom - row_top) / dbu:.3f} um above the row, westernmost"
+           f" link pin at {link_west / dbu if link_west is not None else float('nan'):.3f} um,"
+           f" narrow channel {narrow_channel:.3f} um")
+
+    # Free core in front of every pin edge. Find the edge from the placed pins,
+    # because the orientation alone does not say which side the master has them on.
+    halo = round(float(settings.get("MACRO_ROWS_HALO_X", "2")) * dbu)
+    blocked, sides, narrowest = [], {"east": 0, "west": 0}, None
+    for inst in macros:
+        box = inst.getBBox()
+        centres = [(t.getBBox().xMin() + t.getBBox().xMax()) / 2 for t in inst.getITerms()
+                   if t.getMTerm().getSigType() == "SIGNAL"]
+        middle = (box.xMin() + box.xMax()) / 2
+        if not centres or sum(centres) / len(centres) == middle:
+            blocked.append(plain(inst.getName()))
+            continue
+        side = "east" if sum(centres) / len(centres) > middle else "west"
+        sides[side] += 1
+        ahead = [m.getBBox() for m in macros if m is not inst and m.getBBox().yMin() < box.yMax()
+                 and m.getBBox().yMax() > box.yMin()]
+        if side == "east":
+            free = min([core.xMax()] + [b.xMin() for b in ahead if b.xMax() > box.xMax()]) - box.xMax()
+        else:
+            free = box.xMin() - max([core.xMin()] + [b.xMax() for b in ahead if b.xMin() < box.xMin()])
+        if free < halo:
+            blocked.append(plain(inst.getName()))
+        if narrowest is None or free < narrowest[0]:
+            narrowest = (free, plain(inst.getName()))
+    report("macro pin edges", not blocked and narrowest is not None,
+           f"pins on the east edge of {sides['east']} macros and the west edge of {sides['west']}, at least"
+           f" {halo / dbu:g} um of free core in front of each, narrowest"
+           f" {narrowest[0] / dbu if narrowest else float('nan'):.3f} um at {narrowest[1] if narrowest else '-'},"
+           f" blocked {blocked[:3]}")
+
+
+def check_keepouts(block, dbu, settings, macros):
     halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "2")) * dbu)
     halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "2")) * dbu)
     blocked = []
@@ -432,20 +586,28 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("netlist")
     parser.add_argument("config")
-    parser.add_argument("--leg-free-um", type=float, default=LEG_MOVE_UM + CORNER_KEEPOUT_UM,
-                        help="free span of the west edge below the leg link")
+    parser.add_argument("--outline", choices=("tall", "wide"), default="tall",
+                        help="tall as the base, or wide for the block in the turned slot")
+    parser.add_argument("--leg-free-um", type=float,
+                        help="free span of the west edge below the leg link, tall outline only")
     parser.add_argument("--spare-reach-um", type=float, default=SPARE_REACH_UM,
                         help="largest distance from a standard cell to the centre of its nearest spare group")
     arguments = parser.parse_args(sys.argv[1:])
     placed_def, netlist, config = arguments.placed_def, arguments.netlist, arguments.config
+    outline = arguments.outline
+    if outline == "wide" and arguments.leg_free_um is not None:
+        parser.error("--leg-free-um applies to the tall outline only")
+    leg_free_um = LEG_MOVE_UM + CORNER_KEEPOUT_UM if arguments.leg_free_um is None else arguments.leg_free_um
     settings = read_settings(config)
-    print(f"Checking {placed_def} against the floorplan and scan targets", flush=True)
+    print(f"Checking {placed_def} against the floorplan and scan targets"
+          + (" of the wide outline" if outline == "wide" else ""), flush=True)
+    check_config(settings, config, outline)
     database, block = load(placed_def, settings)
     dbu = block.getDbUnitsPerMicron()
 
-    check_outline(block, database, netlist, dbu)
-    check_pins(block, dbu, arguments.leg_free_um)
-    check_macros(block, dbu, settings)
+    check_outline(block, database, netlist, dbu, outline)
+    check_pins(block, dbu, outline, leg_free_um)
+    check_macros(block, dbu, settings, outline)
     check_scan(block)
     check_spares(block, dbu, arguments.spare_reach_um)
     check_layers(block, settings)
