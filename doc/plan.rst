@@ -399,6 +399,16 @@ losing the one-order-a-cycle rate. The slices therefore compute every
 level's difference from the size and each level's partial fit in parallel
 with the compare, and the fire decision only selects.
 
+Sign-off must read at least +50 ps of setup slack at the slow corner in
+functional mode in every revision, grade and derivative, although the specification's limit
+is 0. The margin is kept for two reasons. A metal-only change is made on
+the routed database with no new repair, so its rerouted nets and
+reconnected spares must fit in the slack that is already there. The chip's
+flat timing also reads the block's paths with the top level's clock and
+extraction, which differ from the block's own by some picoseconds. The
+flow therefore repairs setup to 45 ps, and the records give this aim as
+"+50 ps (aim)" beside the specification's limit.
+
 Power
 -----
 
@@ -536,3 +546,93 @@ Netlist fill of the core           53% within half a point, so at
 Port registers from the mean       at most 55.5 ps (5% of the period)
 clock arrival
 =================================  =================================
+
+Turned slot
+-----------
+
+The chip's second floorplan turns this partition's slot a quarter turn
+clockwise, so the book partition abuts the block on the north and the long
+edges run east and west. The derivative ``aon_matcher_wide`` lays out the
+function of the fix revisions at 800 MHz in that slot. It is a base-layer
+build of its own with the fix revisions' synthesized netlist, the same
+constraints at 1.25 ns, the same corners, margins and 500 ps budgets on
+every link, and the same twelve macros. Spare cells, full scan in eight
+chains, clock gating, the power grid and signals on M1 to M7 are as in the
+base revision. The flow variant ``wide`` holds its settings
+(``flow/config_wide.mk``), so no frozen revision changes.
+
+The core is 275.40 x 137.43 um (5,100 sites by 509 rows), with the die
+279.72 x 141.75 um (39,650 um2). The fix netlist fills 53.01% of it. Each
+macro keeps R0 or MY, since the kit's macros have every pin on M4 along one
+long edge, so the floorplan is drawn anew rather than turned. Each 256x128
+macro is 84 um high, so the core holds one row of them, and the band above
+the row is 53.4 um high.
+
+==============  ========================  ================================================
+Region          Position                  Contents
+==============  ========================  ================================================
+Macro row       south edge, full width    From east to west, banks 0 and 1, 2 and 3,
+                                          4 and 5, 6 and 7 as face-to-face pairs with
+                                          their slices in the channels, then the entry
+                                          pair with the walk logic in its channel
+Narrow pair     north edge, west end,     The head-tail-count and free-list macros face
+                over the entry pair       to face, their logic in the channel between
+Logic band      north 53.4 um, the rest   Ingress buffers under the event and order
+                of the width              links, sequencer, judge and fire drivers,
+                                          list manager control, leg emitter and leg
+                                          output registers under the leg link
+==============  ========================  ================================================
+
+The depth channels are sized by the base's rule, so they are 24.0 um wide.
+The entry pair takes the west end of the row, and its walk channel is what
+the four depth pairs leave (11.9 um). The narrow pair's channel is sized by
+the same rule from its own logic (5.7 um), and an 11 um passage stays free
+between the narrow pair and the row, where the walk channel opens into the
+band. The floorplan script reports every width.
+
+===========================  =================================================
+Pins                         Place
+===========================  =================================================
+Event, order and leg links   North edge on M5, every tenth track, from the
+                             east in the base's north-to-south order, 5 um
+                             between links, each bus in the interface's pin
+                             order
+``clk``, ``rst_n``,          East edge on M4, every fortieth track, from the
+``scan_en``, scan ports      north in the base's west-to-east order, beside
+                             the logic band
+===========================  =================================================
+
+The second chip has no late change, so the leg link needs no free span
+beside it. The SRAM clock branches follow the row: a branch drives the
+gates within 60 um of its westernmost one, so no branch spans more than
+two channels.
+
+The M8 straps still run east to west every 21.6 um for each rail. Sign-off
+feeds them where the chip's M9 straps, every 43.2 um for each rail with VSS
+half a pitch from VDD, would cross them. In this outline that gives 49
+points on VDD and 42 on VSS (``signoff/feed_wide.toml``, written from the
+layout by ``scripts/feed_points.py``).
+
+=================================  =====================================
+Item                               Turned slot
+=================================  =====================================
+Core                               275.40 x 137.43 um, width twice the
+                                   height within 5%
+Die area                           at most 39,711 um2
+Power at the workload              at most 48 mW
+Standard-cell area as placed       at most 6,700 um2
+Setup slack, SS                    +50 ps (aim)
+Port registers from the mean       at most 62.5 ps (5% of the period)
+clock arrival
+Hold-repair cells                  at most 2,000
+Spare group reach                  25 um
+=================================  =====================================
+
+The judge loop was expected to bind. In one row the outer depth channels
+stand about 84 um from the middle of the depth span, against 29 um in the
+base, and an outer slice's loop through the judge was estimated to lose
+about 55 ps. The derivative's fallback, in order, was the grade's netlist
+(the same sources synthesized at 1.111 ns and proved equal to them), then
+a speed patch of its own. The first placement showed neither to be needed
+(``runs/wide.rst``).
+

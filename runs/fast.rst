@@ -133,7 +133,7 @@ Sign-off
 Figure                              Limit         Grade         1.2 base
 ==================================  ============  ============  ============
 Period                              1.111 ns      1.111 ns      1.25 ns
-Setup slack, SS                     0             +82.3 ps      +74.8 ps
+Setup slack, SS                     +50 ps (aim)  +82.3 ps      +74.8 ps
 Hold slack, FF                      0             +11.5 ps      +12.8 ps
 Power at the workload               54 mW         48.6 mW       43.5 mW
 Standard-cell area                  6,800 um2     6,482.6 um2   6,445.5 um2

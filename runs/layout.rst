@@ -185,10 +185,10 @@ project's table of sign-off runs::
            error run: runs/signoff.csv has no row for aon_matcher-base: run once with --record, and commit it
    SIGNOFF FAIL aon_matcher-base (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-=========================================  ===================  =========
+=========================================  ===================  ============
 Figure                                     Sign-off             Limit
-=========================================  ===================  =========
-Setup slack, slow corner                   +71.2 ps             0
+=========================================  ===================  ============
+Setup slack, slow corner                   +71.2 ps             +50 ps (aim)
 Setup slack, typical and fast corners      +333.9, +459.6 ps    0
 Hold slack, slow, typical and fast         +35.3, +21.5, +13.4  0
 Mean clock latency, slow corner            311.3 ps             .
@@ -201,7 +201,7 @@ Power                                      65.2 mW              .
 Cell area, utilization                     6,743.9 um2, 57.1%   .
 Cells, signal wire, vias                   46,660, 475,497 um,  .
                                            500,784
-=========================================  ===================  =========
+=========================================  ===================  ============
 
 The worst setup path runs from ``g_bank[2].u_slice.size[2]`` to
 ``g_bank[2].u_slice.row[62]``, and the worst hold path is a scan shift step

@@ -42,7 +42,7 @@ Power at the workload               48 mW         43.4 mW       65.2 mW
 Standard-cell area                  6,500 um2     6,370.8 um2   6,743.9 um2
 Hold-repair cells                   2,000         1,270         5,829
 Standard cells as placed            about 50,000  42,426        46,660
-Setup slack, SS                     +50 ps        +91.8 ps      +71.2 ps
+Setup slack, SS                     +50 ps (aim)  +91.8 ps      +71.2 ps
 Hold slack, FF                      0             +10.2 ps      +13.4 ps
 Port registers from the mean        62.5 ps       13.8 ps       17.9 ps
 IR drop, worst rail                 3%            1.11%         1.62%

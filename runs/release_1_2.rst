@@ -45,7 +45,7 @@ Power at the workload               48 mW         43.5 mW       .             43
 Standard-cell area                  6,500 um2     6,445.5 um2   .             6,370.8 um2
 Hold-repair cells                   2,000         1,185         .             1,270
 Standard cells as placed            about 50,000  43,005        .             42,426
-Setup slack, SS                     +50 ps        +74.8 ps      .             +91.8 ps
+Setup slack, SS                     +50 ps (aim)  +74.8 ps      .             +91.8 ps
 Hold slack, FF                      0             +12.8 ps      .             +10.2 ps
 Port registers from the mean        62.5 ps       23.0 ps       .             13.8 ps
 IR drop, worst rail                 3%            1.11%         .             1.11%

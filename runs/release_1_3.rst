@@ -67,7 +67,7 @@ Power at the workload               54 mW         48.6 mW       43.5 mW
 Standard-cell area                  6,800 um2     6,482.6 um2   6,445.5 um2
 Hold-repair cells                   2,000         891           1,185
 Standard cells as placed            about 50,000  43,263        43,005
-Setup slack, SS                     0             +82.3 ps      +74.8 ps
+Setup slack, SS                     +50 ps (aim)  +82.3 ps      +74.8 ps
 Hold slack, FF                      0             +11.5 ps      +12.8 ps
 Port registers from the mean        55.5 ps       9.0 ps        23.0 ps
 Mean clock arrival, SS              .             338.3 ps      323.9 ps

@@ -53,8 +53,8 @@ Figures
 ===============================  ==============  ==============
 Figure                           Value           Limit
 ===============================  ==============  ==============
-Setup slack, func, SS / TT / FF  +71.2 / +333.9  0
-                                 / +459.6 ps
+Setup slack, func, SS / TT / FF  +71.2 / +333.9  +50 ps (aim)
+                                 / +459.6 ps     at SS, else 0
 Hold slack, func, SS / FF        +35.3 / +13.4   0
                                  ps
 Setup slack, shift, SS           +559.1 ps       0
