@@ -754,17 +754,20 @@ $(WIDE_CONGESTION): $(WIDE_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_pr
 	    || { tail -20 build/wide_layout/congestion.log; exit 1; }
 	@grep "^Congestion:" build/wide_layout/congestion.log
 
-# Worst path of each class on a stage of the derivative's layout
+# Worst path of each class on a stage of the derivative's layout, or of the
+# base's with CLASSES_VARIANT=base
+CLASSES_VARIANT ?= wide
 CLASSES_STAGE ?= 3_place
 CLASSES_CLOCKS ?= ideal
 CLASSES_WIRES ?= placement
+CLASSES_DIR = build/classes/$(CLASSES_VARIANT)
 
-.PHONY: wide-classes
+.PHONY: classes
 
-wide-classes:
-	@mkdir -p build/wide_layout/classes
+classes:
+	@mkdir -p $(CLASSES_DIR)
 	CLASSES_ODB=$(CLASSES_STAGE).odb CLASSES_SDC=$(CLASSES_STAGE).sdc CLASSES_CLOCKS=$(CLASSES_CLOCKS) \
-	    CLASSES_WIRES=$(CLASSES_WIRES) $(WIDE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl \
-	    >build/wide_layout/classes/$(CLASSES_STAGE).log 2>&1 \
-	    || { tail -20 build/wide_layout/classes/$(CLASSES_STAGE).log; exit 1; }
-	@grep -E "^Path classes:|^(worst|tns)" build/wide_layout/classes/$(CLASSES_STAGE).log
+	    CLASSES_WIRES=$(CLASSES_WIRES) $(if $(filter base,$(CLASSES_VARIANT)),$(FLOW),$(WIDE_FLOW)) \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl >$(CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 \
+	    || { tail -20 $(CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
+	@grep -E "^Path classes:|^(worst|tns)" $(CLASSES_DIR)/$(CLASSES_STAGE).log
