@@ -89,3 +89,21 @@ aon_matcher_fast,setup_slack_ns,0.082296
 aon_matcher_fast,synth_cells,37280
 aon_matcher_fast,timed_endpoints,33012
 aon_matcher_fast,wire_length_um,466687
+aon_matcher_wide,bench_cycles,42730
+aon_matcher_wide,bench_event_interval,1.997
+aon_matcher_wide,bench_first_leg_cycles,8
+aon_matcher_wide,bench_judge_interval,1
+aon_matcher_wide,bench_status_cycles,25
+aon_matcher_wide,cell_area_um2,6405.8
+aon_matcher_wide,core_area_um2,37848.2
+aon_matcher_wide,die_area_um2,39650.3
+aon_matcher_wide,excepted_endpoints,4
+aon_matcher_wide,exceptions,4
+aon_matcher_wide,hold_slack_ns,0.012806
+aon_matcher_wide,max_delays_ns,0.75
+aon_matcher_wide,period_ns,1.25
+aon_matcher_wide,power_mw,43.4997
+aon_matcher_wide,setup_slack_ns,0.081963
+aon_matcher_wide,synth_cells,36324
+aon_matcher_wide,timed_endpoints,33020
+aon_matcher_wide,wire_length_um,419906
