@@ -46,6 +46,10 @@ Release 1.2, four      ``7908529``  sign-off      +74.8      0         +12.8    
 900 MHz grade          ``d411eec``  final         +72.9      0         +12.6      0           .    hold repaired on routes
 900 MHz grade, record  ``d411eec``  sign-off      +82.3      0         +11.5      0           0    6,482.6 um2, 48.6 mW, PASS
 Release 1.3, five      ``d726e04``  sign-off      +74.8      0         +11.5      0           0    five PASS, 6,577 s; grade +82.3
+Turned slot            ``6777a67``  placement     +65.9      0         .          .           .    41,007 cells, SLVT 10.2%
+Turned slot            ``6777a67``  global route  +52.8      0         -55.9      0           .    judge loops +150 or more
+Turned slot            ``6777a67``  final         +78.0      0         +13.0      0           0    hold repaired on routes
+Turned slot            ``6777a67``  sign-off      +82.0      0         +12.8      0           0    6,405.8 um2, 43.5 mW, record
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -59,6 +63,10 @@ are whole
 releases 1.2 and 1.3. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
+
+The turned-slot rows are the first and only layout of ``aon_matcher_wide``
+(``runs/wide.rst``). Its first sign-off failed only the record check, which
+has no row before a run with ``--record``.
 
 The 900 MHz rows are the grade's development runs at 1.111 ns
 (``runs/fast.rst``). Its global route rows give hold before the routed
