@@ -6,7 +6,8 @@ it. A second review of the plan added R12 to R15, and a review of the gated
 SRAM clocks, their tree branches and the chains stitched by clock leaf
 added R16 to R19. A review of release 1.2's spare cells and its change of
 the largest add size, made in metal only, added R20 to R22. A review of the
-plan for the 900 MHz grade added R23 to R26. Each row gives the
+plan for the 900 MHz grade added R23 to R26, and a review of the plan for
+the block in the turned slot added W1 and W2. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
@@ -239,3 +240,31 @@ every revision. The fix revisions run them on the cases in
        views, and the reset bound is the period less the link budget.
      - The grade's power check, its synthesis log (``FLOW-040`` at
        1,111 ps) and the reset bound of 611 ps in its sign-off.
+   * - W1
+     - Every pin of both macro types lies on one long edge on M4, and the
+       macros keep R0 or MY. The stacked 256x32 pair at the west end of the
+       macro row faced the core's west edge or the back of an entry macro,
+       with no rows for its 150 signal pins. With a channel for it the row
+       needed 105.4 um against the 99.8 um left.
+     - High
+     - The two 256x32 macros sit face to face at the west end of the logic
+       band, above the entry pair and west of the leg link's pins. The row
+       then leaves four depth channels at the base's width and a wider walk
+       channel. Every macro's pin edge must face a channel or the band.
+     - ``make wide-check`` in CI, whose items ``pair of narrow pair``,
+       ``narrow pair place`` and ``macro pin edges`` check the derivative's
+       placed floorplan. The channel widths in ``runs/wide.rst`` (24.0 um
+       and a walk channel of 11.9 um).
+   * - W2
+     - Release 1.2 signed off the judge loop at +74.8 ps against the aim of
+       +50 ps at the slow corner. In one row the outer depth channels stand
+       about 84 um from the middle of the depth span instead of 29 um, so an
+       outer slice's loop was expected to lose about 55 ps and land near
+       +20 ps.
+     - Medium
+     - The +50 ps aim is a target of the derivative, and the judge loop is
+       read by slice at the first placement. If it missed, the derivative
+       would take the grade's netlist, then a speed patch of its own. Every
+       slice kept at least +150 ps after the tree, so neither was needed.
+     - ``runs/wide.rst`` (judge loop by slice at placement and after the
+       tree), and the setup slack of the derivative's sign-off.

@@ -1,8 +1,9 @@
 Calamander-AON hand-off
 =======================
 
-``aon_matcher`` is delivered as four routed revisions for the chip's
-800 MHz product and one grade for its 900 MHz product. The base revision
+``aon_matcher`` is delivered as six routed layouts: four revisions for the
+first chip's 800 MHz product, one grade for its 900 MHz product, and a
+derivative for the second chip's 800 MHz product. The base revision
 meets the port budgets and the pin positions of the book partition's
 present floorplan. The late-change revision (``eco``) is an I/O ECO of the
 routed base database. It takes 625 ps on the event inputs and the leg
@@ -33,6 +34,17 @@ tree are its own. Its netlist is proved equal to the RTL of the fix
 revisions, and it passed the whole sign-off at 1.111 ns. No late change
 exists for it.
 
+The second chip's floorplan turns the partition's slot a quarter turn
+clockwise, so the book partition abuts the block on the north. Its 800 MHz
+product takes the derivative ``aon_matcher_wide``, a layout of its own at
+1.25 ns in that slot, with an outline, macro placement, pins and power feed
+of its own and the port budgets of ``base`` and ``fix``. It rejects an add
+above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does and behaves as
+``fix`` at every port, cycle for cycle, but its cells, placement and clock
+tree are its own. Its netlist is proved equal to the RTL of the fix
+revisions, and it passed the whole sign-off at 1.25 ns. No late change
+exists for it, and no 900 MHz grade exists for the turned slot yet.
+
 Building the views
 ------------------
 
@@ -41,10 +53,12 @@ with::
 
    make signoff
 
-This rebuilds the block from the RTL, signs off the four revisions and the
-900 MHz grade, runs the own checks and ends with the views of all five. After a sign-off run,
-``make handoff`` builds and checks only the views. Each revision's views lie
-in a folder of its own, and every file name carries the revision:
+This rebuilds the block from the RTL, signs off the four revisions, the
+900 MHz grade and the derivative, runs the own checks and ends with the
+views of all six. After a sign-off run, ``make handoff`` builds and checks
+only the views, and ``make views-wide`` those of the derivative alone. Each
+revision's views lie in a folder of its own, and every file name carries
+the revision:
 
 =============  ========================================  ========================
 Revision       Folder                                    File name stem
@@ -54,6 +68,7 @@ Revision       Folder                                    File name stem
 ``fix``        ``build/handoff/aon_matcher_fix``         ``aon_matcher_fix``
 ``eco_fix``    ``build/handoff/aon_matcher_eco_fix``     ``aon_matcher_eco_fix``
 900 MHz grade  ``build/handoff/aon_matcher_fast``        ``aon_matcher_fast``
+Derivative     ``build/handoff/aon_matcher_wide``        ``aon_matcher_wide``
 =============  ========================================  ========================
 
 Views of each revision
@@ -85,7 +100,7 @@ File                               Content
 
 The Liberty cell is ``aon_matcher`` in every revision, and its libraries
 are named by revision and corner, from ``aon_matcher_base_SS`` to
-``aon_matcher_fast_FF``. The kit has one set of extraction rules, so the
+``aon_matcher_wide_FF``. The kit has one set of extraction rules, so the
 three SPEF files of a revision hold the same extraction.
 
 ``make signoff`` checks every folder against its revision's final DEF: the
@@ -113,6 +128,22 @@ Pins                                   ``base``, ``fix``, grade   ``eco``, ``eco
 ``scan_out[0]`` to ``scan_out[7]``     x 74.844 to 88.284         same
 =====================================  =========================  ===================
 
+In the derivative every link is on the north edge on M5, at a pitch of
+0.48 um, in the order that the interface specification gives for it
+(Pin order). The clock, reset and scan pins are on the east edge on M4, at
+a pitch of 1.92 um. Its die is 279.720 um wide and 141.750 um high.
+
+=====================================  ==========================
+Pins                                   ``aon_matcher_wide``
+=====================================  ==========================
+``ev_valid`` to ``ev_data[95]``        x 269.628 to 223.068
+``ord_valid`` to ``ord_data[95]``      x 217.548 to 170.988
+``leg_valid`` to ``leg_data[127]``     x 165.468 to 103.548
+``clk``, ``rst_n``, ``scan_en``        y 131.244, 129.324, 127.404
+``scan_in[0]`` to ``scan_in[7]``       y 125.484 to 112.044
+``scan_out[0]`` to ``scan_out[7]``     y 110.124 to 96.684
+=====================================  ==========================
+
 Port budgets
 ------------
 
@@ -132,10 +163,10 @@ The budgets count from the mean arrival of ``clk`` at the block's
 registers. In the resolved constraints they are written against the clock
 pin of one register that lies nearest that mean, with a minimum delay of 0,
 a ``BUFx4`` driver on every input and 5 fF on every output. The 900 MHz
-grade has the budgets of ``base``. The period is 1.25 ns in functional mode
-(1.111 ns in the grade) and 10 ns in scan shift mode, with 35 ps of setup
-and 8 ps of hold uncertainty. ``scan_en`` is held at 0 in functional mode and
-at 1 in shift mode.
+grade and the derivative have the budgets of ``base``. The period is 1.25 ns
+in functional mode (1.111 ns in the grade) and 10 ns in scan shift mode,
+with 35 ps of setup and 8 ps of hold uncertainty. ``scan_en`` is held at 0
+in functional mode and at 1 in shift mode.
 
 Clock and timing model
 ----------------------
@@ -189,6 +220,33 @@ Minimum period                      1,032.7 ps  820.9 ps    727.0 ps
 
 Its registers at the ports lie at most 9.0 ps from the mean arrival at SS.
 
+The derivative has a tree of its own, rooted at the east edge. Its figures
+come from its sign-off run and its views.
+
+==================================  ==========  ==========  ==========
+Figure, derivative                  SS          TT          FF
+==================================  ==========  ==========  ==========
+Mean clock arrival at the           343.4 ps    241.8 ps    185.6 ps
+registers
+``leg_valid`` clock to output       462.4 ps    324.2 ps    245.1 ps
+``leg_data[0]`` clock to output     470.2 ps    330.0 ps    250.0 ps
+``ev_data[0]`` setup, hold          -100.4,     -85.3,      -74.5,
+                                    196.1 ps    151.0 ps    125.2 ps
+Minimum period                      1,168.0 ps  911.9 ps    787.5 ps
+==================================  ==========  ==========  ==========
+
+Its registers at the ports lie at most 13.8 ps from the mean arrival at SS.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 adds the derivative ``aon_matcher_wide`` for the second chip
+and changes none of the five layouts of release 1.3. The final DEFs of the
+four 800 MHz revisions and the 900 MHz grade are the same files as in
+release 1.3, which ``make release-defs`` checks by their SHA-256 sums
+before any sign-off, and so are their figures. The views of the five are
+written as before.
+
 Changes from release 1.2
 ------------------------
 
@@ -230,6 +288,13 @@ with VSS half a pitch from VDD. The chip's power plan must confirm that
 pitch or a finer one. A coarser M9 grid raises the block's IR drop above the
 1.11% of the worse rail that sign-off measured (1.25% in the 900 MHz grade).
 
+The derivative's feed is its own, because its outline and straps differ
+from those of ``base``. Its M8 straps also run east to west every 21.6 um
+for each rail, and sign-off fed them where the second chip's M9 straps, at
+the same pitch and offset, would cross them, at 49 points on VDD and 42 on
+VSS. A coarser M9 grid raises its IR drop above the 1.04% of the worse rail
+that sign-off measured.
+
 Estimates
 ---------
 
@@ -260,14 +325,14 @@ What was not checked
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
   windows of each revision, and the rest were not run. In those windows
   about 69,600 markers of 15 rules that stock blocks also break were not
-  judged.
+  judged (69,557 markers of 14 such rules in the derivative).
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
 * A macro that is not clocked keeps its read data, where its model makes
   the data unknown, so the bench can no longer show a read of stale data.
   The RTL was traced by hand (Calamander-AON design review, R18).
 * Timing was signed off on the block alone. Flat timing with your top level
-  was not run.
+  was not run, in either chip.
 * The power feed pitch is an assumption, as given under Power.
 * The late change repairs the slew and load of its moved port nets on every
   run, and its timing only where a port path misses the flow's margins. In

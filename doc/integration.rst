@@ -1,11 +1,14 @@
 Calamander-AON integration notes
 ================================
 
-``aon_matcher`` abuts the book partition on its west edge. The book partition
-sends depth events and AON orders to the block and receives its fills and
-status records. This document states what the book partition and the chip
-top level must do so that the block's depth copy stays exact. The ports,
-packets and pin order are given in the interface specification.
+In the first chip ``aon_matcher`` abuts the book partition on its west edge.
+The second chip's floorplan turns the partition's slot a quarter turn
+clockwise, and in that turned slot the block abuts the book partition on its
+north edge. The book partition sends depth events and AON orders to the
+block and receives its fills and status records. This document states what
+the book partition and the chip top level must do so that the block's depth
+copy stays exact. The ports, packets and pin order are given in the
+interface specification.
 
 Links
 -----
@@ -86,17 +89,17 @@ rise between 256 and 264 cycles after ``rst_n`` rises.
 Timing budgets
 --------------
 
-============================  ========  ============  ==============
-Item                          Base      Late change   900 MHz grade
-============================  ========  ============  ==============
-Event link input delay        500 ps    625 ps        500 ps
-Order link input delay        500 ps    500 ps        500 ps
-Leg link output delay         500 ps    625 ps        500 ps
-Clock period, functional      1.25 ns   1.25 ns       1.111 ns
-Clock period, scan shift      10 ns     10 ns         10 ns
-Port driver                   BUFx4     BUFx4         BUFx4
-Port load                     5 fF      5 fF          5 fF
-============================  ========  ============  ==============
+============================  ========  ============  ==============  ============
+Item                          Base      Late change   900 MHz grade   Turned slot
+============================  ========  ============  ==============  ============
+Event link input delay        500 ps    625 ps        500 ps          500 ps
+Order link input delay        500 ps    500 ps        500 ps          500 ps
+Leg link output delay         500 ps    625 ps        500 ps          500 ps
+Clock period, functional      1.25 ns   1.25 ns       1.111 ns        1.25 ns
+Clock period, scan shift      10 ns     10 ns         10 ns           10 ns
+Port driver                   BUFx4     BUFx4         BUFx4           BUFx4
+Port load                     5 fF      5 fF          5 fF            5 fF
+============================  ========  ============  ==============  ============
 
 Delays count from the mean arrival of ``clk`` at the block's registers.
 ``scan_en`` is high only in scan shift mode and must be held low in
@@ -105,9 +108,10 @@ functional mode.
 Revisions and the largest add size
 ----------------------------------
 
-The 800 MHz block is delivered as four routed revisions. Two questions
-pick the one you take: whether the book partition's next floorplan is approved, and
-whether the chip rejects adds above 16,777,215 (2^24 - 1).
+In the first chip the 800 MHz block is delivered as four routed revisions.
+Two questions pick the one you take: whether the book partition's next
+floorplan is approved, and whether the chip rejects adds above 16,777,215
+(2^24 - 1).
 
 ===========================  =====================  =====================
 Largest add size             Present floorplan      Next floorplan
@@ -140,20 +144,56 @@ cycle for cycle as ``fix`` at every port. Its cells, placement and clock
 tree are its own, so none of its views may be mixed with those of the
 800 MHz revisions. The grade has no late-change revision.
 
-===========================  =====================  ======================
-Product                      Present floorplan      Next floorplan
-===========================  =====================  ======================
-800 MHz                      as in the table above  as in the table above
-900 MHz                      ``aon_matcher_fast``   none yet
-===========================  =====================  ======================
+The second chip's 800 MHz product takes the derivative
+``aon_matcher_wide``. It is a separate base-layer build at 1.25 ns for the
+turned slot, with an outline, macro placement, pins and power feed of its
+own, and the port budgets of ``base`` and ``fix``. It rejects an add above
+2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does, and behaves cycle for
+cycle as ``fix`` at every port. Its cells, placement and clock tree are its
+own, so none of its views may be mixed with those of another revision. The
+second chip has no late change, so the derivative has no late-change
+revision. No 900 MHz grade exists for the turned slot yet.
+
+=======  ======================  ======================  ======================
+Product  First chip, present     First chip, next        Second chip, turned
+         floorplan               floorplan               slot
+=======  ======================  ======================  ======================
+800 MHz  as in the table above   as in the table above   ``aon_matcher_wide``
+900 MHz  ``aon_matcher_fast``    none yet                none yet
+=======  ======================  ======================  ======================
+
+Top level of the second chip
+----------------------------
+
+The derivative meets its budgets and its IR drop only if the second chip's
+top level provides the following:
+
+* The book partition's pins on the block's north edge in the derivative's
+  pin order, the event, order and leg links from east to west (interface
+  specification, Pin order).
+* One M9 strap for each rail every 43.2 um or finer, with VSS half a pitch
+  from VDD, crossing the block's M8 straps. These run east to west every
+  21.6 um for each rail. Sign-off fed the grid only at those crossings
+  (Calamander-AON hand-off, Power).
+* The clock, reset and scan connections at the block's east edge, beside
+  the logic band that runs along the north of the block. The derivative's
+  own tree starts there.
+* A budget of 500 ps on every link, as for ``base`` and ``fix``
+  (Timing budgets).
 
 Pin position
 ------------
 
-The west edge carries the event link, the order link and the leg link from
-north to south, in the pin order of the interface specification, on M4.
-The late change moves the leg link 60 um south with its order unchanged.
-The clock, reset and scan pins are on the north edge on M5.
+In the first chip the west edge carries the event link, the order link and
+the leg link from north to south, in the pin order of the interface
+specification, on M4. The late change moves the leg link 60 um south with
+its order unchanged. The clock, reset and scan pins are on the north edge
+on M5. The 900 MHz grade has the pins of ``base``.
+
+In the derivative for the turned slot the north edge carries the three
+links on M5 from east to west, in the same order. The clock, reset and scan
+pins are on the east edge on M4, beside the logic band. Every position is
+given in the Calamander-AON hand-off (Pins).
 
 Hand-off views
 --------------

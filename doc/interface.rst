@@ -374,3 +374,22 @@ Leg        ``leg_valid``, ``leg_ready``, ``leg_data[0]`` to ``leg_data[127]``
 The north edge carries, from west to east, ``clk``, ``rst_n``, ``scan_en``,
 ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, on
 M5.
+
+The derivative ``aon_matcher_wide`` is laid out for the second chip, whose
+floorplan turns the slot a quarter turn clockwise, so its edges differ from
+those in the port table. Its north edge carries the three
+links on M5, from east to west in the order that the base has from north to
+south. Within each link the order is again valid, ready, then data from
+bit 0 up.
+
+=========  =================================================================
+Link       Pins, east to west
+=========  =================================================================
+Event      ``ev_valid``, ``ev_ready``, ``ev_data[0]`` to ``ev_data[95]``
+Order      ``ord_valid``, ``ord_ready``, ``ord_data[0]`` to ``ord_data[95]``
+Leg        ``leg_valid``, ``leg_ready``, ``leg_data[0]`` to ``leg_data[127]``
+=========  =================================================================
+
+Its east edge carries, from north to south, ``clk``, ``rst_n``,
+``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
+``scan_out[7]``, on M4.
