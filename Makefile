@@ -78,19 +78,19 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Rebuild the four 800 MHz revisions and the 900 MHz grade from the RTL,
-# sign them off and run every own check. Each step is timed and stops the
-# run on its first failure. The 800 MHz final DEFs must equal release 1.2's
-# before any sign-off starts. Sign-off runs go two at a time, on 7 threads
-# each, where they share no build folder. A release run passes
-# SIGNOFF_FLAGS=--release, which fails on any pending item.
+# Rebuild the four 800 MHz revisions, the 900 MHz grade and the turned slot
+# from the RTL, sign them off and run every own check. Each step is timed
+# and stops the run on its first failure. The five frozen final DEFs must
+# equal release 1.3's before any sign-off starts. Sign-off runs go three at
+# a time, on 5 threads each, where they share no build folder. A release
+# run passes SIGNOFF_FLAGS=--release, which fails on any pending item.
 SIGNOFF_THREADS := 8
-SIGNOFF_PAIR_THREADS := 7
+SIGNOFF_GROUP_THREADS := 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_STEPS)
 SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=4 VIEWS_THREADS=4
-PAIRMAKE = $(SUBMAKE) SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS)
+GROUPMAKE = $(SUBMAKE) SIGNOFF_THREADS=$(SIGNOFF_GROUP_THREADS)
 
 .PHONY: signoff signoff-base base-checks eco-checks layout-checks equiv-eco-base release-defs
 
@@ -106,15 +106,16 @@ signoff:
 	@$(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast
 	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
 	@$(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide
-	@$(SIGNOFF_STEP) signoff-base $(PAIRMAKE) signoff-base & \
-	    $(SIGNOFF_STEP) signoff-fast $(PAIRMAKE) signoff-fast; second=$$?; wait $$!; first=$$?; \
-	    test $$first -eq 0 -a $$second -eq 0
-	@$(SIGNOFF_STEP) signoff-eco $(PAIRMAKE) signoff-eco & \
-	    $(SIGNOFF_STEP) signoff-fix $(PAIRMAKE) signoff-fix; second=$$?; wait $$!; first=$$?; \
-	    test $$first -eq 0 -a $$second -eq 0
-	@$(SIGNOFF_STEP) signoff-eco-fix $(PAIRMAKE) signoff-eco-fix & \
-	    $(SIGNOFF_STEP) signoff-wide $(PAIRMAKE) signoff-wide; second=$$?; wait $$!; first=$$?; \
-	    test $$first -eq 0 -a $$second -eq 0
+	@$(SIGNOFF_STEP) signoff-base $(GROUPMAKE) signoff-base & first=$$!; \
+	    $(SIGNOFF_STEP) signoff-eco $(GROUPMAKE) signoff-eco & second=$$!; \
+	    $(SIGNOFF_STEP) signoff-fast $(GROUPMAKE) signoff-fast; third=$$?; \
+	    wait $$first; first=$$?; wait $$second; second=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+	@$(SIGNOFF_STEP) signoff-fix $(GROUPMAKE) signoff-fix & first=$$!; \
+	    $(SIGNOFF_STEP) signoff-eco-fix $(GROUPMAKE) signoff-eco-fix & second=$$!; \
+	    $(SIGNOFF_STEP) signoff-wide $(GROUPMAKE) signoff-wide; third=$$?; \
+	    wait $$first; first=$$?; wait $$second; second=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 	@{ $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
 	   $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
 	   $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks; } & \
@@ -280,6 +281,14 @@ $(FIX_STAMP): $(FIX_PATCH) $(wildcard rtl/*.sv model/*.py)
 # Synthesize the patched copy as the base is synthesized, and prove it
 fix-synth: $(FIX_STAMP)
 	$(MAKE) --no-print-directory synth equiv cells SYNTH_DIR=$(FIX_WORK)/synth SYNTH_RTL="$(FIX_RTL)"
+
+# The sign-offs that run side by side take the netlist as a file, since
+# fix-synth proves it again in one working folder
+FIX_NETLIST := $(FIX_WORK)/synth/aon_matcher.v
+ifneq ($(SYNTH_DIR),$(FIX_WORK)/synth)
+$(FIX_NETLIST): $(FIX_STAMP)
+	$(MAKE) --no-print-directory fix-synth
+endif
 
 # Check the fix cases against the patched copy's model at its own default
 fix-model-test: $(FIX_STAMP)
@@ -450,11 +459,11 @@ $(ECO_FIX_GDS): $(ECO_FIX_DEF)
 .PHONY: signoff-fix signoff-eco-fix fix-checks eco-fix-checks views-fix views-eco-fix
 
 # Run the whole sign-off on each fix revision, with its design file
-signoff-fix: $(FIX_DEF) $(FIX_GDS) fix-synth
+signoff-fix: $(FIX_DEF) $(FIX_GDS) $(FIX_NETLIST)
 	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -D variant=fix -D design=$(FIX_DESIGN) \
 	    -j $(SIGNOFF_THREADS) --out build/signoff_fix
 
-signoff-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS) fix-synth
+signoff-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS) $(FIX_NETLIST)
 	signoff run signoff/aon_matcher.toml $(SIGNOFF_FLAGS) -D variant=eco_fix -D design=$(FIX_DESIGN) \
 	    -j $(SIGNOFF_THREADS) --out build/signoff_eco_fix
 
@@ -656,13 +665,8 @@ SIGNOFF_WIDE_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: wide-function wide-floorplan wide-place wide-grt wide wide-ci-flow wide-check wide-early \
 	signoff-wide wide-checks views-wide wide-pictures
 
-# The netlist that the derivative takes is synthesized by its own target
-ifneq ($(SYNTH_DIR),$(WIDE_SYNTH_DIR))
-ifeq ($(WIDE_SYNTH_DIR),$(FIX_WORK)/synth)
-$(WIDE_NETLIST): $(FIX_STAMP)
-	$(MAKE) --no-print-directory fix-synth
-endif
-endif
+# The netlist that the derivative takes is synthesized by fix-synth, or
+# by fast-synth for the grade's netlist
 
 # Bench the fix revisions' copy under the derivative's configuration
 wide-function: $(FIX_STAMP)
@@ -721,7 +725,7 @@ wide-early: $(WIDE_PLACED_DEF)
 	signoff run signoff/aon_matcher_wide.toml --early $(WIDE_PLACED_DEF) --out build/wide_layout/early
 
 # Whole sign-off, own checks and hand-off views of the routed derivative
-signoff-wide: $(WIDE_DEF) $(WIDE_GDS) fix-synth
+signoff-wide: $(WIDE_DEF) $(WIDE_GDS) $(WIDE_NETLIST)
 	signoff run signoff/aon_matcher_wide.toml $(SIGNOFF_WIDE_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_wide
 
 wide-checks: $(WIDE_DEF) fix-synth
