@@ -3,16 +3,100 @@ Clean rebuild of every revision
 
 ``make signoff`` rebuilds the block from the RTL in one command: synthesis
 of the RTL, of the fix revisions' patched copy and of the 900 MHz grade's
-copy, the base layout to GDS,
-the late-change ECO on a copy of the routed base database, the metal-only
-change on copies of both routed layouts, the whole sign-off of variants
-``base``, ``eco``, ``fix`` and ``eco_fix``, the own checks of each routed
-layout with the proofs against the frozen layouts, and the hand-off views
-of every revision. Since release 1.3 it also lays out the grade and signs
-it off, and compares the four 800 MHz final DEFs with release 1.2's before
-any sign-off. Each release ran it from a fresh clone with ``build/``
-pointing at an empty folder, at 8 threads for the layout and the sign-off
-and 4 for synthesis and the views.
+copy, the base layout to GDS, the late-change ECO on a copy of the routed
+base database, the metal-only change on copies of both routed layouts, the
+whole sign-off of variants ``base``, ``eco``, ``fix`` and ``eco_fix``, the
+own checks of each routed layout with the proofs against the frozen layouts,
+and the hand-off views of every revision. Since release 1.3 it also lays out
+the grade and signs it off, and since release 1.4 the turned slot too.
+Before any sign-off it compares the frozen final DEFs with the last
+release's. Each release ran it from a fresh clone with ``build/`` pointing
+at an empty folder, at 8 threads for the layout and the sign-off and 4 for
+synthesis and the views.
+
+Release 1.4, first run
+----------------------
+
+The first release 1.4 run ran on commit ``a4deaad`` with the sign-off in
+release mode, from a fresh clone with ``build/`` linked to an empty folder.
+It rebuilt the five frozen layouts to the final DEFs of release 1.3
+(``make release-defs`` passed on all five sums) and the turned slot to the
+final DEF of its recording run. The sign-offs of ``base`` and the grade,
+then of ``eco`` and ``fix``, passed in release mode. The third pair
+stopped after one second::
+
+   cp: cannot create regular file '/var/cache/aon_rel14/fix/synth/eqcheck/inputs/stages/tidied.v': File exists
+   make[2]: *** [tools/tools.mk:41: equiv] Error 1
+   signoff-step: signoff-eco-fix FAILED with exit 2 after 1 s, log in build/signoff_steps/signoff-eco-fix.log
+   signoff-step: signoff-wide FAILED with exit 2 after 1 s, log in build/signoff_steps/signoff-wide.log
+
+Both targets depended on the phony ``fix-synth``, whose proof empties and
+fills one working folder, so the two copies ran into each other. In
+release 1.3 only one target of each pair depended on it. Commit
+``3ac5d26`` makes the three sign-offs of the fix netlist depend on the
+netlist file, which the ``fix-synthesis`` step has already built and
+proved, and runs the sign-offs three at a time on 5 threads each.
+
+================  ==========
+Step              ``a4deaad``
+================  ==========
+synthesis         93 s
+fix-synthesis     89 s
+fast-synthesis    89 s
+base-layout       208 s
+eco-layout        39 s
+fix-layout        33 s
+eco-fix-layout    32 s
+fast-layout       218 s
+release-defs      2 s
+wide-layout       192 s
+signoff-base      1,841 s, beside signoff-fast
+signoff-fast      2,177 s
+signoff-eco       1,846 s, beside signoff-fix
+signoff-fix       2,015 s
+signoff-eco-fix   1 s, failed
+signoff-wide      1 s, failed
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The remaining steps then ran in the same clone on ``3ac5d26``, with the
+same commands, targets and thread counts as in ``make signoff``: the two
+failed sign-offs side by side on 7 threads each, the own checks in two
+streams, the hand-off views and the summary. They ended
+``signoff-summary: all four revisions, the 900 MHz grade and the turned
+slot SIGNOFF PASS, every own check passed``. Since the run was resumed,
+it does not count as the release run of 1.4.
+
+================  ==========
+Step              ``3ac5d26``
+================  ==========
+signoff-eco-fix   1,806 s, beside signoff-wide
+signoff-wide      1,815 s
+base-checks       94 s
+eco-checks        129 s
+fast-checks       121 s
+fix-checks        127 s
+eco-fix-checks    145 s
+wide-checks       144 s
+handoff           195 s
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All six reports are release runs with ``goals 6 of 6`` and ``record 20 of
+20``. The hand-off views of the five frozen layouts are the same files as
+in the release 1.3 run except the GDS streams and the SPEF date lines. The
+turned slot's LEF, netlist, pin order, constraints and Liberty views are the
+same files as in its development run.
 
 Release 1.3
 -----------

@@ -50,6 +50,8 @@ Turned slot            ``6777a67``  placement     +65.9      0         .        
 Turned slot            ``6777a67``  global route  +52.8      0         -55.9      0           .    judge loops +150 or more
 Turned slot            ``6777a67``  final         +78.0      0         +13.0      0           0    hold repaired on routes
 Turned slot            ``6777a67``  sign-off      +82.0      0         +12.8      0           0    6,405.8 um2, 43.5 mW, record
+Release 1.4, first     ``a4deaad``  sign-off      +74.8      0         +11.5      0           0    make race in pair 3, stopped
+Same, resumed          ``3ac5d26``  sign-off      +74.8      0         +11.5      0           0    six PASS, not a clean run
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -66,7 +68,8 @@ releases 1.2 and 1.3. The release 1.2 rows before it are development runs of
 
 The turned-slot rows are the first and only layout of ``aon_matcher_wide``
 (``runs/wide.rst``). Its first sign-off failed only the record check, which
-has no row before a run with ``--record``.
+has no row before a run with ``--record``. The release 1.4 rows are the
+first release run and its resumed end (``runs/clean_run.rst``).
 
 The 900 MHz rows are the grade's development runs at 1.111 ns
 (``runs/fast.rst``). Its global route rows give hold before the routed

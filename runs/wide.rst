@@ -170,3 +170,9 @@ database, and that database was older than the changed clock tree script.
 The derivative's DEF and GDS came out with the SHA-256 sums that the
 sign-off had read, and the views then passed. A clean run builds the base
 first, so it does not meet this.
+
+The release run of commit ``a4deaad`` rebuilt the derivative from a fresh
+clone to the same final DEF, SHA-256
+``4116161836d6c3f83fe41d02990e53b7a79be5e9de9d81e5d0d1228e4f8644ca``, and
+its resumed end signed it off in release mode with 30 checks passed
+(``runs/clean_run.rst``).
