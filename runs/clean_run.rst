@@ -23,9 +23,10 @@ It rebuilt the five frozen layouts to the final DEFs of release 1.3
 (``make release-defs`` passed on all five sums) and the turned slot to the
 final DEF of its recording run. The sign-offs of ``base`` and the grade,
 then of ``eco`` and ``fix``, passed in release mode. The third pair
-stopped after one second::
+stopped after one second, when the equivalence step of each could not copy
+its inputs into the proof's working folder under ``build/fix/synth``
+because the other had just written them::
 
-   cp: cannot create regular file '/var/cache/aon_rel14/fix/synth/eqcheck/inputs/stages/tidied.v': File exists
    make[2]: *** [tools/tools.mk:41: equiv] Error 1
    signoff-step: signoff-eco-fix FAILED with exit 2 after 1 s, log in build/signoff_steps/signoff-eco-fix.log
    signoff-step: signoff-wide FAILED with exit 2 after 1 s, log in build/signoff_steps/signoff-wide.log
