@@ -52,6 +52,10 @@ equiv: $(SYNTH_NETLIST)
 # reference and the layout's netlist both leave that port out. The job names
 # the reset: with the spare flops, which the RTL lacks, the checker found no
 # relation between the registers from an arbitrary start and gave no answer.
+# The synthesis stages of the same RTL guide the search for the relation
+# between the registers; the checker believes nothing in them. Without them
+# the search was seen to find the relation in about a minute in some runs and
+# to give no answer after the whole budget in others, on the same inputs.
 LAYOUT_DEF ?= build/flow/results/asap7/aon_matcher/base/3_place.def
 LAYOUT_LIBS := $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
 
@@ -66,6 +70,7 @@ equiv-layout: $(LAYOUT_DEF)
 	    --remove-port scan_out -o $$work/inputs/reference.v $(SYNTH_RTL) >$$work/reference.log 2>&1 \
 	    || { tail -20 $$work/reference.log; exit 1; }; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
+	cp -r $(SYNTH_DIR)/stages $$work/inputs/; \
 	cp tools/eqcheck_layout.yaml $$work/job.yaml; \
 	echo "equiv-layout: proving it against the RTL in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
