@@ -245,7 +245,9 @@ and changes none of the five layouts of release 1.3. The final DEFs of the
 four 800 MHz revisions and the 900 MHz grade are the same files as in
 release 1.3, which ``make release-defs`` checks by their SHA-256 sums
 before any sign-off, and so are their figures. The views of the five are
-written as before.
+written as before: in the release 1.4 run their LEF, netlist, pin order,
+constraints and Liberty views were the same files as release 1.3's, and
+each SPEF differed only in its date line (``runs/release_1_4.rst``).
 
 Changes from release 1.2
 ------------------------

@@ -11,8 +11,118 @@ and the hand-off views of every revision. Since release 1.3 it also lays out
 the grade and signs it off, and since release 1.4 the turned slot too.
 Before any sign-off it compares the frozen final DEFs with the last
 release's. Each release ran it from a fresh clone with ``build/`` pointing
-at an empty folder, at 8 threads for the layout and the sign-off and 4 for
-synthesis and the views.
+at an empty folder, at 8 threads for the layout and 4 for synthesis and
+the views. The sign-offs ran one at a time at 8 threads up to release 1.2,
+two at a time on 7 threads each in release 1.3, and three at a time on 5
+threads each in release 1.4.
+
+Release 1.4
+-----------
+
+The release 1.4 run ran on commit ``e3e95e4`` with the sign-off in release
+mode, from a fresh clone with ``build/`` linked to an empty folder. It
+rebuilt the five frozen layouts to the final DEFs of release 1.3 (``make
+release-defs`` passed on all five sums), built the turned slot to the final
+DEF of its recording run, and ended ``signoff-summary: all four revisions,
+the 900 MHz grade and the turned slot SIGNOFF PASS, every own check passed``
+after 6,219 s. The sign-offs ran three at a time on 5 threads each, which
+took each group 38 to 44 minutes (``runs/release_1_4.rst``).
+
+================  ==========
+Step              ``e3e95e4``
+================  ==========
+synthesis         73 s
+fix-synthesis     67 s
+fast-synthesis    79 s
+base-layout       171 s
+eco-layout        35 s
+fix-layout        27 s
+eco-fix-layout    28 s
+fast-layout       176 s
+release-defs      1 s
+wide-layout       170 s
+signoff-base      2,336 s, beside signoff-eco and signoff-fast
+signoff-eco       2,354 s
+signoff-fast      2,657 s
+signoff-fix       2,280 s, beside signoff-eco-fix and signoff-wide
+signoff-eco-fix   2,293 s
+signoff-wide      2,300 s
+base-checks       57 s, beside fix-checks
+fix-checks        88 s
+eco-checks        69 s, beside eco-fix-checks
+eco-fix-checks    95 s
+fast-checks       79 s, beside wide-checks
+wide-checks       84 s
+handoff           167 s
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All six reports are release runs with ``goals 6 of 6`` and ``record 20 of
+20``.
+
+Release 1.4, second run
+-----------------------
+
+The second release 1.4 run ran on commit ``d36d6d3`` from a fresh clone
+with ``build/`` linked to an empty folder. It rebuilt all six layouts,
+``make release-defs`` passed on the five sums of release 1.3, the turned
+slot's final DEF came out with the SHA-256 of its recording run, and all
+six sign-offs passed in release mode, each with ``goals 6 of 6`` and
+``record 20 of 20``, three at a time on 5 threads each. The own checks
+then stopped: the proofs of the routed base and fix layouts against their
+RTL, which had taken about a minute in every earlier run, both gave no
+answer after the job's whole budget of 3,600 s::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2966 s; no-proof no relation between the registers was found; ...
+   signoff-step: base-checks FAILED with exit 2 after 3033 s, log in build/signoff_steps/base-checks.log
+   signoff-step: fix-checks FAILED with exit 2 after 3055 s, log in build/signoff_steps/fix-checks.log
+
+The same job on copies of the same inputs proved the base layout in 66 s
+in three runs and gave no answer in two more, so the proof's search is not
+the same from run to run. Guided by the synthesis stages of the same RTL,
+which the checker takes as hints and does not believe, it proved each
+routed layout in under 25 s. Commit ``e3e95e4`` makes the layout proofs
+use those hints and gives every proof a budget of 900 s (``tools/``).
+
+================  ==========
+Step              ``d36d6d3``
+================  ==========
+synthesis         71 s
+fix-synthesis     61 s
+fast-synthesis    63 s
+base-layout       127 s
+eco-layout        31 s
+fix-layout        22 s
+eco-fix-layout    22 s
+fast-layout       146 s
+release-defs      1 s
+wide-layout       139 s
+signoff-eco       2,245 s, beside signoff-base and signoff-fast
+signoff-base      2,326 s
+signoff-fast      2,531 s
+signoff-fix       2,854 s, beside signoff-wide and signoff-eco-fix
+signoff-wide      2,871 s
+signoff-eco-fix   2,898 s
+base-checks       3,033 s, failed, beside fix-checks
+fix-checks        3,055 s, failed
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.4, first run
 ----------------------

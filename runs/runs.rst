@@ -52,6 +52,8 @@ Turned slot            ``6777a67``  final         +78.0      0         +13.0    
 Turned slot            ``6777a67``  sign-off      +82.0      0         +12.8      0           0    6,405.8 um2, 43.5 mW, record
 Release 1.4, first     ``a4deaad``  sign-off      +74.8      0         +11.5      0           0    make race in pair 3, stopped
 Same, resumed          ``3ac5d26``  sign-off      +74.8      0         +11.5      0           0    six PASS, not a clean run
+Release 1.4, second    ``d36d6d3``  sign-off      +74.8      0         +11.5      0           0    six PASS, two proofs no answer
+Release 1.4, six       ``e3e95e4``  sign-off      +74.8      0         +11.5      0           0    six PASS, 6,219 s; slot +82.0
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -62,14 +64,16 @@ parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
 ``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as are
-releases 1.2 and 1.3. The release 1.2 rows before it are development runs of
+releases 1.2, 1.3 and 1.4. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
 
 The turned-slot rows are the first and only layout of ``aon_matcher_wide``
 (``runs/wide.rst``). Its first sign-off failed only the record check, which
 has no row before a run with ``--record``. The release 1.4 rows are the
-first release run and its resumed end (``runs/clean_run.rst``).
+first release run and its resumed end, the second release run, which
+stopped in the own checks, and the release run (``runs/clean_run.rst``,
+``runs/release_1_4.rst``).
 
 The 900 MHz rows are the grade's development runs at 1.111 ns
 (``runs/fast.rst``). Its global route rows give hold before the routed

@@ -176,3 +176,8 @@ clone to the same final DEF, SHA-256
 ``4116161836d6c3f83fe41d02990e53b7a79be5e9de9d81e5d0d1228e4f8644ca``, and
 its resumed end signed it off in release mode with 30 checks passed
 (``runs/clean_run.rst``).
+
+The release 1.4 run of commit ``e3e95e4``, one ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone, rebuilt the derivative to the
+same final DEF and signed it off in release mode with 30 checks passed,
+goals 6 of 6 and record 20 of 20 (``runs/release_1_4.rst``).
