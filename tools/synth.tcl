@@ -16,7 +16,15 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 # Read the SRAM macros last, since the first library sets the units
-read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib]
+set macros {fakeram_256x128 fakeram7_256x32}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_libs $lib_dir/$macro.lib
+}
+read_liberty $macro_libs
 
 # Bar the cells that layout avoids, RVT, and the x4 flops, which have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R DFF?Qx4_*}

@@ -14,7 +14,15 @@ foreach vt {LVT SLVT} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib]
+set macros {fakeram_256x128 fakeram7_256x32}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_libs $lib_dir/$macro.lib
+}
+read_liberty $macro_libs
 
 # Time the netlist as written
 read_rtl -top aon_matcher $netlist

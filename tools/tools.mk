@@ -9,11 +9,18 @@ SYNTH_SDC := flow/aon_matcher.sdc
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-# Slow-corner libraries that synthesis maps to, and the two SRAM macros
+# Slow-corner libraries that synthesis maps to, and the SRAM macros. The
+# four-bank derivative adds its 256x256 macro to the list.
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_LIBS := $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
-                     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
-              $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+SYNTH_MACROS ?= fakeram_256x128 fakeram7_256x32
+export SYNTH_MACROS
+SYNTH_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+                    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+             $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# Name every macro view in a proof job, after the two that the job lists
+EXTRA_MACROS = $(filter-out fakeram_256x128 fakeram7_256x32,$(SYNTH_MACROS))
+equiv_job = cp $(1) $(2)$(foreach macro,$(EXTRA_MACROS),; sed -i "/inputs\/lib\/fakeram7_256x32.lib/a\  - 'inputs/lib/$(macro).lib'" $(2))
 
 .PHONY: synth equiv equiv-layout equiv-layouts cells tools-check
 
@@ -42,7 +49,7 @@ equiv: $(SYNTH_NETLIST)
 	rm -rf $$work; mkdir -p $$work/inputs/lib; \
 	cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $$work/inputs/; \
 	cp $(SYNTH_LIBS) $$work/inputs/lib/; \
-	cp tools/eqcheck.yaml $$work/job.yaml; \
+	$(call equiv_job,tools/eqcheck.yaml,$$work/job.yaml); \
 	echo "equiv: proving $(SYNTH_NETLIST) against the RTL in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
 	echo "equiv: PASS"
@@ -57,7 +64,7 @@ equiv: $(SYNTH_NETLIST)
 # the search was seen to find the relation in about a minute in some runs and
 # to give no answer after the whole budget in others, on the same inputs.
 LAYOUT_DEF ?= build/flow/results/asap7/aon_matcher/base/3_place.def
-LAYOUT_LIBS := $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
+LAYOUT_LIBS = $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
 
 equiv-layout: $(LAYOUT_DEF)
 	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layout; \
@@ -71,7 +78,7 @@ equiv-layout: $(LAYOUT_DEF)
 	    || { tail -20 $$work/reference.log; exit 1; }; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
 	cp -r $(SYNTH_DIR)/stages $$work/inputs/; \
-	cp tools/eqcheck_layout.yaml $$work/job.yaml; \
+	$(call equiv_job,tools/eqcheck_layout.yaml,$$work/job.yaml); \
 	echo "equiv-layout: proving it against the RTL in $$work"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
 	echo "equiv-layout: PASS"
@@ -111,7 +118,7 @@ equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
 	    || { tail -20 $$work/reference.log; exit 1; }; \
 	cp $$work/boxes_reference.v.boxes $$work/inputs/boxes.v; \
 	cp $(LAYOUT_LIBS) $$work/inputs/lib/; \
-	cp $(EQUIV_LAYOUTS_JOB) $$work/job.yaml; \
+	$(call equiv_job,$(EQUIV_LAYOUTS_JOB),$$work/job.yaml); \
 	echo "equiv-layouts: proving $(LAYOUT_DEF) against $(FROZEN_DEF) in $$work with $(EQUIV_LAYOUTS_JOB)"; \
 	cd $$work && $(EQCHECK) --config job.yaml; \
 	echo "equiv-layouts: PASS"
