@@ -1,0 +1,50 @@
+// Simulation model of fakeram7_256x256 with a plain write
+
+module fakeram7_256x256
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 256;
+   parameter WORD_DEPTH = 256;
+   parameter ADDR_WIDTH = 8;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+
+   integer j;
+
+   // Read the old word and write the new one on the same edge
+   always @(posedge clk)
+   begin
+      if (ce_in)
+      begin
+         if ((^we_in === 1'bx) || (^addr_in === 1'bx))
+         begin
+            for (j = 0; j < WORD_DEPTH; j = j + 1)
+               mem[j] <= {BITS{1'bx}};
+         end
+         else if (we_in)
+         begin
+            mem[addr_in] <= wd_in;
+         end
+         rd_out <= mem[addr_in];
+      end
+      else
+      begin
+         // Leave the output unknown after a cycle without access
+         rd_out <= {BITS{1'bx}};
+      end
+   end
+
+endmodule
