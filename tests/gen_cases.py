@@ -449,6 +449,11 @@ def make_workload(max_size=None):
 
 def make_basic(max_size=None):
     case = Case("basic", 1, max_size)
+    basic_traffic(case)
+    return case
+
+
+def basic_traffic(case):
     rng = case.random
 
     case.comment("Partition and a first add that rests")
@@ -510,7 +515,6 @@ def make_basic(max_size=None):
     case.partition(0x03)
     mixed_traffic(case, 300, [3, 10, 11, 127], resting_cap=40)
     case.drain(8)
-    return case
 
 
 def make_r1_append(max_size=None):
@@ -1227,9 +1231,111 @@ def make_random(max_size=None):
     return case
 
 
+def large_fill_traffic(case):
+    rng = case.random
+    top = min(case.largest_size(), (1 << 24) - 1)
+    marked = 1 << 18
+    seen = {"below": set(), "covers": set()}
+
+    def rising_depths(count):
+        while True:
+            values = sorted({rng.randint(marked, top) | marked for _ in range(count)})
+            if len(values) == count:
+                return values
+
+    def marked_size(low, high):
+        for _ in range(100):
+            size = rng.randint(low, high)
+            if size & marked:
+                return size
+        check(high & marked, f"no size with bit 18 from {low} to {high}")
+        return high
+
+    def build(series, side, first, values):
+        previous = 0
+        for offset, value in enumerate(values):
+            case.event(series, side, first + offset, value - previous)
+            previous = value
+
+    # Rebuild each level's target from the legs and hold it to the row that
+    # the judge saw, then note which outcome gave a target with bit 18 set
+    def checked(records, order_id, size, limit, row):
+        takes = {leg["level"]: leg["quantity"] for leg in legs_of(records)
+                 if leg["order_id"] == order_id}
+        check(sum(takes.values()) == size, f"order {order_id:#x} did not fire whole")
+        target = 0
+        for level in range(limit + 1):
+            target += takes.get(level, 0)
+            check(target == min(max(row[level], 0), size), f"target of level {level}")
+            if target & marked:
+                seen["covers" if target == size else "below"].add(level)
+
+    def add_checked(series, side, limit, size):
+        row = case.model.depth(series, taken_side(side))
+        records = case.add(series, side, limit, size)
+        checked(records, case.last_id, size, limit, row)
+
+    case.comment("Fills at once whose targets pass from the depth to the size inside one bank")
+    for bank in range(LEVELS // 8):
+        series = 40 + bank
+        first = 8 * bank
+        limit = first + 7
+        values = rising_depths(8)
+        build(series, ASK, first, values)
+        reached = rng.randrange(1, 8)
+        add_checked(series, BUY, limit, marked_size(values[reached - 1] + 1, values[reached]))
+
+        # Fire what the fill left at its limit
+        left = case.model.depth(series, ASK)[limit]
+        if left > 0:
+            add_checked(series, BUY, limit, left)
+
+    case.comment("Resting orders fired by events, with negative depth below the bank")
+    for bank in range(LEVELS // 8):
+        series = 50 + bank
+        first = 8 * bank
+        limit = rng.randrange(first + 7, LEVELS)
+        size = marked_size(marked + 1, top)
+        partial = marked_size(marked, size - 1)
+        shortfall = rng.randint(1, top)
+        case.event(series, BID, 0, -shortfall)
+        check(case.add(series, SELL, limit, size) == [], "an order fired on a negative row")
+        order_id = case.last_id
+        check(case.event(series, BID, first, shortfall + partial) == [], "an order fired short")
+
+        # Raise the rest of the bank past the size from a level inside it
+        reached = first + rng.randrange(1, 8)
+        quantity = size - partial + rng.randint(0, top - size)
+        row = [depth + (quantity if level >= reached else 0)
+               for level, depth in enumerate(case.model.depth(series, BID))]
+        records = case.event(series, BID, reached, quantity)
+        checked(records, order_id, size, limit, row)
+
+    case.comment("A fill of 32 legs with every target below the size up to the limit")
+    values = rising_depths(LEVELS)
+    build(60, ASK, 0, values)
+    add_checked(60, BUY, LEVELS - 1, values[-1])
+
+    case.comment("A fill of one leg whose size the depth covers at every level")
+    size = marked_size(marked, top)
+    case.event(61, BID, 0, size + rng.randint(0, top - size))
+    add_checked(61, SELL, LEVELS - 1, size)
+
+    check(seen["below"] >= set(range(LEVELS - 1)), f"levels below the size {seen['below']}")
+    check(seen["covers"] >= set(range(LEVELS)), f"levels covered by the size {seen['covers']}")
+    case.drain(8)
+
+
+def make_basic_large(max_size=None):
+    case = Case("basic_large", 1, max_size)
+    basic_traffic(case)
+    large_fill_traffic(case)
+    return case
+
+
 CASES = [make_workload, make_basic, make_r1_append, make_r2_same_row, make_r5_unlink,
          make_r8_crossing, make_r9_malformed, make_store_full, make_cancel_halt,
-         make_backpressure, make_reset, make_random]
+         make_backpressure, make_reset, make_random, make_basic_large]
 
 
 def shown(path):
