@@ -5,7 +5,10 @@
 #
 # The late change moves the leg link 60 um south, so its layout passes
 # --leg-free-um 10, the corner keep-out alone, in place of the base's 70 um.
-# The block in the turned slot passes --outline wide with flow/config_wide.mk.
+# The block in the turned slot passes --outline wide with flow/config_wide.mk,
+# and the four-bank derivative --outline quad with flow/config_quad.mk. The
+# macro views read are those named in AON_MACROS, or else the 256x128 and
+# 256x32, with the 256x256 added for the four-bank derivative.
 
 import argparse
 import glob
@@ -27,6 +30,9 @@ CHAIN_COUNT = 8
 TOP_SIGNAL_LAYER = "M7"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SPARE_REACH_UM = 25.0
+MACROS = ["fakeram_256x128", "fakeram7_256x32"]
+QUAD_MACRO = "fakeram7_256x256"
+ROW_STEP_UM = 2.16
 
 failures = []
 
@@ -54,16 +60,16 @@ def read_settings(path, settings=None):
     return settings
 
 
-def load(def_path, settings):
+def load(def_path, macros):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     database = odb.dbDatabase.create()
     odb.read_lef(database, os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))
     for lef in sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))):
         odb.read_lef(database, lef)
-    for name in ("fakeram_256x128", "fakeram7_256x32"):
+    for name in macros:
         odb.read_lef(database, os.path.join(platform, "lef", f"{name}.lef"))
     chip = odb.read_def(database.getTech(), def_path)
-    if chip is None:
+    if chip is None or chip.getBlock() is None:
         raise SystemExit(f"cannot read {def_path}")
     return database, chip.getBlock()
 
@@ -132,16 +138,21 @@ def check_outline(block, database, netlist, dbu, outline):
 def check_config(settings, config, outline):
     size = settings.get("AON_CORE_SIZE_UM", "")
     pins = settings.get("IO_CONSTRAINTS", "")
+    macros = settings.get("MACRO_PLACEMENT_TCL", "")
     try:
         width, height = (float(value) for value in size.split())
         by_size = "wide" if width > height else "tall"
     except ValueError:
         by_size = None
     by_pins = ("wide" if pins.endswith("pins_wide.tcl") else "tall") if pins else None
-    if by_size == by_pins == outline:
+    by_macros = "quad" if macros.endswith("macros_quad.tcl") else \
+        "wide" if macros.endswith("macros_wide.tcl") else "tall"
+    shape = "tall" if outline == "quad" else outline
+    if by_size == by_pins == shape and by_macros == outline:
         return
-    report("outline", False, f"--outline {outline}, but {config} sets a core of {size or 'no size'} um"
-           f" and pins from {os.path.basename(pins) or 'no script'}")
+    report("outline", False, f"--outline {outline}, but {config} sets a core of {size or 'no size'} um,"
+           f" pins from {os.path.basename(pins) or 'no script'}"
+           f" and macros from {os.path.basename(macros) or 'no script'}")
 
 
 def all_links(block):
@@ -160,11 +171,11 @@ def check_pins(block, dbu, outline, leg_free_um):
     named = set(links) | set(control)
     others = sorted(b.getName() for b in block.getBTerms()
                     if b.getName() not in named and b.getSigType() not in ("POWER", "GROUND"))
-    control_edge = "north" if outline == "tall" else "east"
+    control_edge = "east" if outline == "wide" else "north"
     report("port list", not others and len(links) == 2 * 98 + 130,
            f"{len(links)} link ports, {len(control)} {control_edge} ports, unexpected {others[:4]}")
 
-    if outline == "tall":
+    if outline != "wide":
         edges = (("west", links, WEST_LAYER), ("north", control, NORTH_LAYER))
     else:
         edges = (("north", links, NORTH_LAYER), ("east", control, EAST_LAYER))
@@ -209,7 +220,7 @@ def check_pins(block, dbu, outline, leg_free_um):
 
     link_text = "event, order and leg links {}, valid, ready, data from bit 0"
     control_text = "clk, rst_n, scan_en, scan_in, scan_out {}"
-    if outline == "tall":
+    if outline != "wide":
         orders = (("west", links, 1, -1, link_text.format("north to south")),
                   ("north", control, 0, 1, control_text.format("west to east")))
     else:
@@ -256,9 +267,10 @@ def placed_ports(block, ports):
     return [p for p in ports if block.findBTerm(p) and pin_box(block.findBTerm(p))]
 
 
-def macro_pairs():
+def macro_pairs(outline="tall"):
+    banks = 4 if outline == "quad" else 8
     pairs = [(f"banks {2 * p} and {2 * p + 1}", f"g_bank[{2 * p}].u_slice.u_sram.u_macro",
-              f"g_bank[{2 * p + 1}].u_slice.u_sram.u_macro") for p in range(4)]
+              f"g_bank[{2 * p + 1}].u_slice.u_sram.u_macro") for p in range(banks // 2)]
     pairs.append(("entry pair", "u_list_mgr.u_entry_lo.u_macro", "u_list_mgr.u_entry_hi.u_macro"))
     return pairs
 
@@ -276,7 +288,7 @@ def check_macros(block, dbu, settings, outline):
     site = rows[0].getSite()
     m4_pitch = block.getDataBase().getTech().findLayer(WEST_LAYER).getPitch()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    report("macro count", len(macros) == 12, f"{len(macros)} macros")
+    report("macro count", len(macros) == (8 if outline == "quad" else 12), f"{len(macros)} macros")
 
     # Legal places
     off_grid, unfixed, outside, overlaps = [], [], [], []
@@ -302,7 +314,7 @@ def check_macros(block, dbu, settings, outline):
     report("macro overlap", not overlaps, f"overlapping pairs: {overlaps[:3]}")
 
     # Face-to-face pairs, west macro mirrored
-    pairs = macro_pairs()
+    pairs = macro_pairs(outline)
     if outline == "wide":
         pairs.append(("narrow pair", "u_list_mgr.u_htc.u_macro", "u_list_mgr.u_free.u_macro"))
     for label, left_name, right_name in pairs:
@@ -319,6 +331,11 @@ def check_macros(block, dbu, settings, outline):
 
     if outline == "wide":
         check_wide_row(block, dbu, settings, macros)
+    elif outline == "quad":
+        check_quad_rows(block, dbu)
+        turned = [plain(m.getName()) for m in macros if m.getOrient() not in ("R0", "MY")]
+        report("macro orientation", not turned, f"not R0 or MY: {turned[:3]}")
+        check_pin_edges(block, dbu, settings, macros)
     else:
         check_tall_rows(block, dbu)
     check_keepouts(block, dbu, settings, macros)
@@ -346,6 +363,40 @@ def check_tall_rows(block, dbu):
            and abs(upper - lower) <= 2 * 2.16, f"banks 4 to 7, channels {upper:.3f} and {lower:.3f} um")
     report("south row", all(m.getBBox().yMin() == core.yMin() for m in south[:2] + south[3:]),
            "entry pair and free list on the south core edge")
+    east_gap = (core.xMax() - max(m.getBBox().xMax() for m in row_a + row_b + south)) / dbu
+    west_column = (min(m.getBBox().xMin() for m in row_a + row_b + south) - core.xMin()) / dbu
+    report("east side", east_gap < site.getWidth() / dbu and west_column > 0,
+           f"{east_gap:.3f} um from the east core edge, west column {west_column:.3f} um")
+
+
+def check_quad_rows(block, dbu):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite()
+    step = ROW_STEP_UM * dbu
+
+    # Rows from the north: depth row A, depth row B, south row on the south edge
+    row_a = [find_macro(block, f"g_bank[{b}].u_slice.u_sram.u_macro") for b in (0, 1)]
+    row_b = [find_macro(block, f"g_bank[{b}].u_slice.u_sram.u_macro") for b in (2, 3)]
+    south = [find_macro(block, f"u_list_mgr.u_{n}.u_macro") for n in ("entry_lo", "entry_hi", "htc", "free")]
+    if None in row_a + row_b + south:
+        report("macro rows", False, "macro missing")
+        return
+    top_gap = max(core.yMax() - m.getBBox().yMax() for m in row_a) / dbu
+    report("depth row A", top_gap < 2 * ROW_STEP_UM and len({m.getBBox().yMin() for m in row_a}) == 1,
+           f"banks 0 and 1 in one row, {top_gap:.3f} um under the north core edge")
+    upper = (min(m.getBBox().yMin() for m in row_a) - max(m.getBBox().yMax() for m in row_b)) / dbu
+    lower = (min(m.getBBox().yMin() for m in row_b) - max(m.getBBox().yMax() for m in south[:2])) / dbu
+    report("depth row B", len({m.getBBox().yMin() for m in row_b}) == 1 and upper > 0 and lower > 0
+           and abs(upper - lower) <= 2 * ROW_STEP_UM, f"banks 2 and 3, channels {upper:.3f} and {lower:.3f} um")
+
+    # Head-tail-count stacked on the free list, west of the entry pair
+    entry_lo, entry_hi, head_tail, free_list = (m.getBBox() for m in south)
+    on_edge = entry_lo.yMin() == entry_hi.yMin() == free_list.yMin() == core.yMin()
+    stacked = head_tail.xMin() == free_list.xMin() and 0 <= head_tail.yMin() - free_list.yMax() < step
+    behind = max(head_tail.xMax(), free_list.xMax()) < entry_lo.xMin()
+    report("south row", on_edge and stacked and behind,
+           "entry pair and free list on the south core edge, head-tail-count on the free list, both"
+           f" {(entry_lo.xMin() - free_list.xMax()) / dbu:.3f} um west of the entry pair")
     east_gap = (core.xMax() - max(m.getBBox().xMax() for m in row_a + row_b + south)) / dbu
     west_column = (min(m.getBBox().xMin() for m in row_a + row_b + south) - core.xMin()) / dbu
     report("east side", east_gap < site.getWidth() / dbu and west_column > 0,
@@ -398,6 +449,12 @@ def check_wide_row(block, dbu, settings, macros):
            f" to {entry_east / dbu:.3f} um, {(narrow_bottom - row_top) / dbu:.3f} um above the row, westernmost"
            f" link pin at {link_west / dbu if link_west is not None else float('nan'):.3f} um,"
            f" narrow channel {narrow_channel:.3f} um")
+
+    check_pin_edges(block, dbu, settings, macros)
+
+
+def check_pin_edges(block, dbu, settings, macros):
+    core = block.getCoreArea()
 
     # Free core in front of every pin edge. Find the edge from the placed pins,
     # because the orientation alone does not say which side the master has them on.
@@ -586,8 +643,9 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("netlist")
     parser.add_argument("config")
-    parser.add_argument("--outline", choices=("tall", "wide"), default="tall",
-                        help="tall as the base, or wide for the block in the turned slot")
+    parser.add_argument("--outline", choices=("tall", "wide", "quad"), default="tall",
+                        help="tall as the base, wide for the block in the turned slot, or quad for the"
+                             " four-bank derivative in the base's outline")
     parser.add_argument("--leg-free-um", type=float,
                         help="free span of the west edge below the leg link, tall outline only")
     parser.add_argument("--spare-reach-um", type=float, default=SPARE_REACH_UM,
@@ -600,9 +658,10 @@ def main():
     leg_free_um = LEG_MOVE_UM + CORNER_KEEPOUT_UM if arguments.leg_free_um is None else arguments.leg_free_um
     settings = read_settings(config)
     print(f"Checking {placed_def} against the floorplan and scan targets"
-          + (" of the wide outline" if outline == "wide" else ""), flush=True)
+          + {"wide": " of the wide outline", "quad": " of the four-bank derivative"}.get(outline, ""), flush=True)
     check_config(settings, config, outline)
-    database, block = load(placed_def, settings)
+    macros = os.environ.get("AON_MACROS", "").split() or MACROS + ([QUAD_MACRO] if outline == "quad" else [])
+    database, block = load(placed_def, macros)
     dbu = block.getDbUnitsPerMicron()
 
     check_outline(block, database, netlist, dbu, outline)

@@ -21,6 +21,7 @@ FAULTS = [
 
 def main():
     log_dir = Path(sys.argv[1])
+    macros = int(sys.argv[2]) if len(sys.argv) > 2 else 12
     found = 0
     logs = {}
     for stage in STAGES:
@@ -42,7 +43,7 @@ def main():
 
     # Reports that each stage must have printed
     expected = [
-        ("2_4_floorplan_pdn", r"Floorplan check: 12 macros, 0 illegal", "legal macros"),
+        ("2_4_floorplan_pdn", rf"Floorplan check: {macros} macros, 0 illegal", f"{macros} legal macros"),
         ("2_4_floorplan_pdn", r"All shapes on net VDD are connected", "VDD grid"),
         ("2_4_floorplan_pdn", r"All shapes on net VSS are connected", "VSS grid"),
         ("3_3_place_gp", r"Scan: 0 open endpoints", "endpoints after stitching"),

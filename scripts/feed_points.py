@@ -3,6 +3,9 @@
 # Run it in the layout tool's Python:
 #   openroad -python -exit scripts/feed_points.py LAYOUT.def OUTPUT.toml --title TEXT
 #
+# The macro views read are those named in AON_MACROS, by default the 256x128
+# and the 256x32.
+#
 # The chip runs each rail on M9 every 43.2 um, twice the block's M8 strap
 # pitch, VSS half a pitch from VDD, VDD from 10.8 um of the die's west edge.
 # A feed point stands on the middle line of each M8 strap wherever such an M9
@@ -27,7 +30,7 @@ def load(def_path):
     odb.read_lef(database, os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))
     for lef in sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))):
         odb.read_lef(database, lef)
-    for name in ("fakeram_256x128", "fakeram7_256x32"):
+    for name in os.environ.get("AON_MACROS", "").split() or ("fakeram_256x128", "fakeram7_256x32"):
         odb.read_lef(database, os.path.join(platform, "lef", f"{name}.lef"))
     chip = odb.read_def(database.getTech(), def_path)
     if chip is None:

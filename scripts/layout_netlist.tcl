@@ -6,8 +6,13 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeram7_256x32.lef
+set macros {fakeram_256x128 fakeram7_256x32}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+    set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # Write the logic without taps, fill and decaps

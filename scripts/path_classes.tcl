@@ -61,14 +61,28 @@ set entry_macros [cells_named {^u_list_mgr\.u_entry_(lo|hi)\.u_macro$}]
 set narrow_macros [cells_named {^u_list_mgr\.u_(htc|free)\.u_macro$}]
 set all_macros [concat $depth_macros $entry_macros $narrow_macros]
 
+# Count the depth banks present
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^g_bank\[(\d+)\]\.u_slice\.u_sram\.u_macro$} [string map {/ . \\ {}} [$inst getName]] -> bank]} {
+    lappend banks $bank
+  }
+}
+set banks [lsort -integer -unique $banks]
+if {![llength $banks]} {
+  error "Path classes: no depth bank found"
+}
+
 # Judge loop into each slice: from the other slices' rows, which reach it
 # only through the judge's gather and fire
-for {set bank 0} {$bank < 8} {incr bank} {
+foreach bank $banks {
   set others [cells_named "^g_bank\\\[\[^$bank\]\\\]\\.u_slice\\.(.*\\.)?(row\\\[|fall\\\[|fall_q)"]
   set targets [cells_named "^g_bank\\\[$bank\\\]\\.u_slice\\.((.*\\.)?(row\\\[|fall\\\[|fall_q)|u_row_gate\\.)"]
   report_class "judge loop, slice $bank" -from $others -to $targets
 }
 report_class "slice rows, any" -from $all_rows -to [concat $all_rows $all_gates]
+report_class "size copies to takes" -from [cells_named {^g_bank\[\d+\]\.u_slice\.size\[}] \
+  -to [cells_named {^g_bank\[\d+\]\.u_slice\.g_snapshot}]
 report_class "event update" -from $depth_macros -to [concat $staged_rows \
   [get_pins -of_objects $depth_macros -filter "direction == input"]]
 report_class "walk hop" -from $entry_macros -to [get_pins -of_objects $entry_macros -filter "name =~ addr_in*"]
@@ -77,5 +91,6 @@ report_class "SRAM inputs" -to [get_pins -of_objects $all_macros -filter "direct
 report_class "SRAM outputs" -from $all_macros
 report_class "input ports" -from [all_inputs]
 report_class "output ports" -to [all_outputs]
+report_class "worst path"
 report_worst_slack -max -digits 1
 report_tns -digits 1

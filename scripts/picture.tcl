@@ -9,8 +9,13 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+set macros {fakeram_256x128 fakeram7_256x32}
+if {[info exists ::env(AON_MACROS)] && $::env(AON_MACROS) ne ""} {
+  set macros $::env(AON_MACROS)
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $def_file
 
 # Draw cells, macros and pins in a hidden window, where the display

@@ -20,8 +20,9 @@ from xprop_check import FLOW_HOME, write_cell_models  # noqa: E402
 CHAINS = 8
 PLATFORM_LEF = FLOW_HOME / "platforms" / "asap7" / "lef"
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef", "fakeram7_256x32.lef"]
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+LEFS += [f"{macro}.lef" for macro in os.environ.get("SYNTH_MACROS", "").split()
+         or ["fakeram_256x128", "fakeram7_256x32"]]
 PLACED_DEF = ROOT / "build" / "flow" / "results" / "asap7" / "aon_matcher" / "base" / "3_place.def"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 
