@@ -15,8 +15,8 @@ FLOW_THREADS ?= 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_procs.tcl \
+	flow/macros.tcl flow/macro_procs.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl
 CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl
 GRT_SCRIPTS := flow/grt_prepare.tcl flow/grt_reports.tcl
@@ -78,12 +78,14 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Rebuild the four 800 MHz revisions, the 900 MHz grade and the turned slot
-# from the RTL, sign them off and run every own check. Each step is timed
-# and stops the run on its first failure. The five frozen final DEFs must
-# equal release 1.3's before any sign-off starts. Sign-off runs go three at
-# a time, on 5 threads each, where they share no build folder. A release
-# run passes SIGNOFF_FLAGS=--release, which fails on any pending item.
+# Rebuild the four 800 MHz revisions, the 900 MHz grade, the turned slot and
+# the four-bank derivative from the RTL, sign them off and run every own
+# check. Each step is timed and stops the run on its first failure. The six
+# frozen final DEFs must equal release 1.4's before any sign-off starts. The
+# derivative's synthesis and layout run beside the frozen layouts, and its
+# sign-off beside the own checks. Sign-off runs go three at a time, on 5
+# threads each, where they share no build folder. A release run passes
+# SIGNOFF_FLAGS=--release, which fails on any pending item.
 SIGNOFF_THREADS := 8
 SIGNOFF_GROUP_THREADS := 5
 SIGNOFF_FLAGS ?=
@@ -99,13 +101,16 @@ signoff:
 	@$(SIGNOFF_STEP) synthesis $(SUBMAKE) synth equiv cells
 	@$(SIGNOFF_STEP) fix-synthesis $(SUBMAKE) fix-synth
 	@$(SIGNOFF_STEP) fast-synthesis $(SUBMAKE) fast-synth
-	@$(SIGNOFF_STEP) base-layout $(SUBMAKE) final
-	@$(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco
-	@$(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix
-	@$(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix
-	@$(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast
-	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
-	@$(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide
+	@{ $(SIGNOFF_STEP) quad-synthesis $(SUBMAKE) quad-synth && \
+	   $(SIGNOFF_STEP) quad-layout $(SUBMAKE) quad; } & \
+	    { $(SIGNOFF_STEP) base-layout $(SUBMAKE) final && \
+	      $(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco && \
+	      $(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix && \
+	      $(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix && \
+	      $(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast && \
+	      $(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide && \
+	      $(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs; }; second=$$?; wait $$!; first=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0
 	@$(SIGNOFF_STEP) signoff-base $(GROUPMAKE) signoff-base & first=$$!; \
 	    $(SIGNOFF_STEP) signoff-eco $(GROUPMAKE) signoff-eco & second=$$!; \
 	    $(SIGNOFF_STEP) signoff-fast $(GROUPMAKE) signoff-fast; third=$$?; \
@@ -116,19 +121,23 @@ signoff:
 	    $(SIGNOFF_STEP) signoff-wide $(GROUPMAKE) signoff-wide; third=$$?; \
 	    wait $$first; first=$$?; wait $$second; second=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
-	@{ $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
-	   $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
-	   $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks; } & \
+	@$(SIGNOFF_STEP) signoff-quad $(GROUPMAKE) signoff-quad & third=$$!; \
+	    { $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
+	      $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
+	      $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks && \
+	      $(SIGNOFF_STEP) quad-checks $(SUBMAKE) quad-checks; } & first=$$!; \
 	    { $(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks && \
 	      $(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks && \
-	      $(SIGNOFF_STEP) wide-checks $(SUBMAKE) wide-checks; }; second=$$?; wait $$!; first=$$?; \
-	    test $$first -eq 0 -a $$second -eq 0
+	      $(SIGNOFF_STEP) wide-checks $(SUBMAKE) wide-checks; }; second=$$?; \
+	    wait $$first; first=$$?; wait $$third; third=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
+	@$(SIGNOFF_STEP) quad-outline $(SUBMAKE) quad-outline
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
 
-# Compare the frozen revisions' final DEFs with release 1.3's
-release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF)
-	sha256sum -c runs/release_1_3.sha256
+# Compare the six frozen revisions' final DEFs with release 1.4's
+release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF) $(WIDE_DEF)
+	sha256sum -c runs/release_1_4.sha256
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
@@ -229,20 +238,22 @@ xprop-gates: $(SYNTH_NETLIST)
 scan-shift: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF)
 
-# Test command of the project. The 800 MHz checks, the 900 MHz grade's and
-# the turned slot's share no build folder once the fix revisions' sources
-# are copied, so they run side by side. Each side runs its targets in order
+# Test command of the project. The 800 MHz checks, the 900 MHz grade's, the
+# turned slot's and the four-bank derivative's share no build folder once
+# the fix revisions' sources are copied, so they run side by side. Each side runs its targets in order
 # with -j1, because the stock flow's stages must not run in parallel.
 CI_BASE := tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check \
 	early xprop-gates scan-shift equiv-placed
 CI_FAST := fast-function fast-synth fast-ci-flow fast-place fast-check fast-early
 CI_WIDE := wide-function fix-synth wide-ci-flow wide-place wide-check wide-early
+CI_QUAD := quad-function quad-synth quad-ci-flow quad-place quad-check quad-early
 
-.PHONY: ci-base ci-fast ci-wide
+.PHONY: ci-base ci-fast ci-wide ci-quad
 
 ci:
 	$(MAKE) --no-print-directory fix-source
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-base ci-fast ci-wide
+	$(MAKE) --no-print-directory quad-source
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-base ci-fast ci-wide ci-quad
 
 ci-base:
 	$(MAKE) --no-print-directory -j1 $(CI_BASE)
@@ -252,6 +263,9 @@ ci-fast:
 
 ci-wide:
 	$(MAKE) --no-print-directory -j1 $(CI_WIDE)
+
+ci-quad:
+	$(MAKE) --no-print-directory -j1 $(CI_QUAD)
 
 # Fix revisions. Their largest add size is a patch that applies to a copy of
 # the RTL and the model, so that the frozen sources still rebuild the base.
@@ -303,7 +317,9 @@ equiv-placed: $(PLACED_DEF)
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_DEF=$(PLACED_DEF)
 
 # Hand-off views of one routed revision. The file names carry the revision,
-# so that the views of the two revisions cannot be mixed.
+# so that the views of the two revisions cannot be mixed. A revision names
+# its own DEF and GDS, which the views take as they are, so that writing
+# them never rebuilds another revision's layout.
 VIEWS_REVISION ?= base
 VIEWS_NAME = aon_matcher_$(VIEWS_REVISION)
 VIEWS_DIR = build/handoff/$(VIEWS_NAME)
@@ -312,6 +328,8 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 4
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_SPEF_DIR ?= build/signoff_full/parasitics
 VIEWS_BUDGETS ?= 500 500
 VIEWS_SDC = $(VIEWS_WORK)/views.sdc
@@ -322,44 +340,45 @@ VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(m
 VIEWS_RUN = $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit -no_splash
 views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
-	$(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+	$(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 .PHONY: views views-eco handoff revision-views
 
-# Views of every revision, the 900 MHz grade and the turned slot
-handoff: views views-eco views-fix views-eco-fix views-fast views-wide
+# Views of every revision, the 900 MHz grade, the turned slot and the
+# four-bank derivative, whose outline and pins must be the base's
+handoff: views views-eco views-fix views-eco-fix views-fast views-wide views-quad
 
-views: $(FINAL_DEF) $(FINAL_GDS)
+views: $(VIEWS_DEF) $(VIEWS_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
 
 revision-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_PARASITICS) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)/$(VIEWS_NAME).gds
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --name $(VIEWS_NAME) --def $(FINAL_DEF) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --name $(VIEWS_NAME) --def $(VIEWS_DEF) \
 	    --sdc $(VIEWS_SDC) --budgets $(VIEWS_BUDGETS)
 
 $(VIEWS_SDC): flow/aon_matcher.sdc flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_WORK)
 	tclsh flow/views_sdc.tcl flow/aon_matcher.sdc $@
 
-$(VIEWS_LAYOUT) &: $(FINAL_DEF) flow/views_layout.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_DEF) flow/views_layout.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DEF=$(FINAL_DEF) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DEF=$(VIEWS_DEF) \
 	    $(VIEWS_RUN) flow/views_layout.tcl >$(VIEWS_WORK)/layout.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 	@grep "^views_layout:" $(VIEWS_WORK)/layout.log
 
-$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Take each corner's parasitics from the sign-off run, which extracts the
 # final DEF, and refuse a run older than that DEF
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_SPEF_DIR)/%.spef $(FINAL_DEF)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_DEF)
 	@mkdir -p $(VIEWS_DIR)
-	@test $< -nt $(FINAL_DEF) || { echo "views: $< is older than $(FINAL_DEF), run the sign-off first"; exit 1; }
+	@test $< -nt $(VIEWS_DEF) || { echo "views: $< is older than $(VIEWS_DEF), run the sign-off first"; exit 1; }
 	cp $< $@
 
 # Write each corner's Liberty view in a session with that corner alone
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_SDC) flow/views_timing.tcl
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_SDC) flow/views_timing.tcl
 	VIEWS_CORNER=$* VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBS="$(strip $(call views_libs,$*))" VIEWS_ODB=$(VIEWS_ODB) \
 	    VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUTPUT=$@ \
 	    $(VIEWS_RUN) flow/views_timing.tcl >$(VIEWS_WORK)/timing_$*.log 2>&1 \
@@ -367,7 +386,7 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef
 	@grep -A2 "^views_timing: corner" $(VIEWS_WORK)/timing_$*.log
 
 # Resolve each mode's constraints at the slow corner, port drivers included
-$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef \
+$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DEF) $(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef \
 		flow/aon_matcher.sdc flow/views_timing.tcl
 	VIEWS_CORNER=SS VIEWS_MODE=$* VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBS="$(strip $(call views_libs,SS))" \
 	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef VIEWS_SDC=flow/aon_matcher.sdc \
@@ -413,7 +432,7 @@ equiv-eco-base: $(ECO_DEF) $(FINAL_DEF)
 views-eco: $(ECO_DEF) $(ECO_GDS)
 	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
 	    VIEWS_REVISION=eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
-	    VIEWS_SPEF_DIR=build/signoff_eco/parasitics FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS)
+	    VIEWS_SPEF_DIR=build/signoff_eco/parasitics VIEWS_DEF=$(ECO_DEF) VIEWS_GDS=$(ECO_GDS)
 
 # Metal-only size change, made by one script on copies of the routed base
 # and late-change layouts, each at its own port budgets
@@ -488,12 +507,12 @@ eco-fix-checks: $(ECO_FIX_DEF) fix-synth
 # Hand-off views of the fix revisions
 views-fix: $(FIX_DEF) $(FIX_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=fix VIEWS_ODB=$(FIX_RESULTS)/6_final.odb \
-	    VIEWS_SPEF_DIR=build/signoff_fix/parasitics FINAL_DEF=$(FIX_DEF) FINAL_GDS=$(FIX_GDS)
+	    VIEWS_SPEF_DIR=build/signoff_fix/parasitics VIEWS_DEF=$(FIX_DEF) VIEWS_GDS=$(FIX_GDS)
 
 views-eco-fix: $(ECO_FIX_DEF) $(ECO_FIX_GDS)
 	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
 	    VIEWS_REVISION=eco_fix VIEWS_ODB=$(ECO_FIX_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
-	    VIEWS_SPEF_DIR=build/signoff_eco_fix/parasitics FINAL_DEF=$(ECO_FIX_DEF) FINAL_GDS=$(ECO_FIX_GDS)
+	    VIEWS_SPEF_DIR=build/signoff_eco_fix/parasitics VIEWS_DEF=$(ECO_FIX_DEF) VIEWS_GDS=$(ECO_FIX_GDS)
 
 # 900 MHz grade. Its sources are the released RTL and model with the size
 # patch and, where a file stands in fast/, a speed patch of its own, so that
@@ -616,7 +635,7 @@ fast-checks: $(FAST_DEF) fast-synth
 views-fast: $(FAST_DEF) $(FAST_GDS)
 	AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory revision-views VIEWS_REVISION=fast \
 	    VIEWS_ODB=$(FAST_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_fast/parasitics \
-	    FINAL_DEF=$(FAST_DEF) FINAL_GDS=$(FAST_GDS)
+	    VIEWS_DEF=$(FAST_DEF) VIEWS_GDS=$(FAST_GDS)
 
 # Pictures of the placed and routed grade, and its congestion after the tree
 FAST_PICTURE := runs/aon_matcher_fast_placed.png
@@ -657,7 +676,7 @@ WIDE_GDS := $(WIDE_RESULTS)/6_final.gds
 WIDE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(WIDE_CONFIG) \
 	WORK_HOME=$(CURDIR)/build/wide_layout FLOW_VARIANT=wide OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
 WIDE_FLOORPLAN_SCRIPTS := $(WIDE_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins_wide.tcl \
-	flow/macros_wide.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+	flow/pin_procs.tcl flow/macros_wide.tcl flow/macro_procs.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 WIDE_CHECKS = SYNTH_DIR=$(WIDE_SYNTH_DIR) SYNTH_RTL="$(FIX_RTL)" FLOW_LOGS=$(WIDE_LOGS) \
 	LAYOUT_CONFIG=$(WIDE_CONFIG) LAYOUT_OUTLINE=wide XPROP_ARGS="--cases tests/cases/fix --model $(FIX_SOURCE)/model"
 SIGNOFF_WIDE_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -735,7 +754,7 @@ wide-checks: $(WIDE_DEF) fix-synth
 views-wide: $(WIDE_DEF) $(WIDE_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=wide \
 	    VIEWS_ODB=$(WIDE_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_wide/parasitics \
-	    FINAL_DEF=$(WIDE_DEF) FINAL_GDS=$(WIDE_GDS)
+	    VIEWS_DEF=$(WIDE_DEF) VIEWS_GDS=$(WIDE_GDS)
 
 # Pictures of the placed and routed derivative, and its congestion after
 # the tree
@@ -758,20 +777,204 @@ $(WIDE_CONGESTION): $(WIDE_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_pr
 	    || { tail -20 build/wide_layout/congestion.log; exit 1; }
 	@grep "^Congestion:" build/wide_layout/congestion.log
 
-# Worst path of each class on a stage of the derivative's layout, or of the
-# base's with CLASSES_VARIANT=base
+# Worst path of each class on a stage of the turned slot's layout, or of the
+# base's with CLASSES_VARIANT=base and the four-bank derivative's with
+# CLASSES_VARIANT=quad
 CLASSES_VARIANT ?= wide
 CLASSES_STAGE ?= 3_place
 CLASSES_CLOCKS ?= ideal
 CLASSES_WIRES ?= placement
 CLASSES_DIR = build/classes/$(CLASSES_VARIANT)
+CLASSES_FLOW = $(if $(filter base,$(CLASSES_VARIANT)),$(FLOW),$(if $(filter quad,$(CLASSES_VARIANT)),$(QUAD_FLOW),$(WIDE_FLOW)))
 
 .PHONY: classes
 
 classes:
 	@mkdir -p $(CLASSES_DIR)
 	CLASSES_ODB=$(CLASSES_STAGE).odb CLASSES_SDC=$(CLASSES_STAGE).sdc CLASSES_CLOCKS=$(CLASSES_CLOCKS) \
-	    CLASSES_WIRES=$(CLASSES_WIRES) $(if $(filter base,$(CLASSES_VARIANT)),$(FLOW),$(WIDE_FLOW)) \
+	    CLASSES_WIRES=$(CLASSES_WIRES) $(CLASSES_FLOW) \
 	    run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl >$(CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 \
 	    || { tail -20 $(CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
 	@grep -E "^Path classes:|^(worst|tns)" $(CLASSES_DIR)/$(CLASSES_STAGE).log
+
+# Four-bank derivative. Its sources are the fix revisions' copy with a patch
+# of its own that holds the 32 levels in four 256x256 banks, so that the
+# shared RTL and the frozen builds stay as they are. It lays out in the
+# base's outline with the base's pins, under the settings of its flow
+# variant.
+QUAD_WORK := build/quad
+QUAD_SOURCE := $(QUAD_WORK)/source
+QUAD_STAMP := $(QUAD_SOURCE)/patched
+QUAD_PATCHES := $(FIX_PATCH) quad/four_bank.patch
+QUAD_DESIGN := quad/design.json
+QUAD_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(QUAD_DESIGN)'))['files']))")
+QUAD_MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
+QUAD_CONFIG := flow/config_quad.mk
+QUAD_SYNTH_DIR := $(QUAD_WORK)/synth
+QUAD_NETLIST := $(QUAD_SYNTH_DIR)/aon_matcher.v
+QUAD_RESULTS := $(CURDIR)/build/quad_layout/results/asap7/aon_matcher/quad
+QUAD_LOGS := $(CURDIR)/build/quad_layout/logs/asap7/aon_matcher/quad
+QUAD_REPORTS := $(CURDIR)/build/quad_layout/reports/asap7/aon_matcher/quad
+QUAD_PLACED_DEF := $(QUAD_RESULTS)/3_place.def
+QUAD_DEF := $(QUAD_RESULTS)/6_final.def
+QUAD_GDS := $(QUAD_RESULTS)/6_final.gds
+# The derivative's layout runs beside the frozen ones in a sign-off run, on
+# threads of its own, and always on that count, so that it repeats exactly
+QUAD_FLOW_THREADS := 6
+QUAD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(QUAD_CONFIG) \
+	WORK_HOME=$(CURDIR)/build/quad_layout FLOW_VARIANT=quad OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(QUAD_FLOW_THREADS)
+QUAD_FLOORPLAN_SCRIPTS := $(QUAD_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+	flow/pin_procs.tcl flow/macros_quad.tcl flow/macro_procs.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+QUAD_CHECKS = SYNTH_DIR=$(QUAD_SYNTH_DIR) SYNTH_RTL="$(QUAD_RTL)" SYNTH_MACROS="$(QUAD_MACROS)" \
+	FLOW_LOGS=$(QUAD_LOGS) LAYOUT_CONFIG=$(QUAD_CONFIG) LAYOUT_OUTLINE=quad \
+	XPROP_ARGS="--cases tests/cases/fix --model $(QUAD_SOURCE)/model"
+SIGNOFF_QUAD_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: quad-source quad-synth quad-function quad-floorplan quad-place quad-cts quad-grt quad quad-ci-flow \
+	quad-check quad-early signoff-quad quad-checks views-quad quad-pictures
+
+quad-source: $(QUAD_STAMP)
+
+# Apply the size patch, then the four-bank patch, each tried first
+$(QUAD_STAMP): $(QUAD_PATCHES) $(wildcard rtl/*.sv model/*.py)
+	@rm -rf $(QUAD_SOURCE)
+	@mkdir -p $(QUAD_SOURCE)
+	cp -r rtl model $(QUAD_SOURCE)/
+	@rm -rf $(QUAD_SOURCE)/model/__pycache__
+	@for patch in $(QUAD_PATCHES); do \
+	    patch -p1 --dry-run --forward --force --fuzz=0 -d $(QUAD_SOURCE) <$$patch >$(QUAD_WORK)/patch.log 2>&1 \
+	        || { cat $(QUAD_WORK)/patch.log; rm -rf $(QUAD_SOURCE); \
+	             echo "quad-source: FAIL, $$patch does not apply"; exit 1; }; \
+	    echo "quad-source: applying $$patch"; \
+	    patch -p1 --forward --force --fuzz=0 -d $(QUAD_SOURCE) <$$patch >>$(QUAD_WORK)/patch.log || exit 1; \
+	done
+	@touch $@
+
+# Synthesize the derivative's copy as the base is synthesized, with the
+# 256x256 view among the macros, and prove it
+quad-synth: $(QUAD_STAMP)
+	$(MAKE) --no-print-directory synth equiv cells SYNTH_DIR=$(QUAD_SYNTH_DIR) SYNTH_RTL="$(QUAD_RTL)" \
+	    SYNTH_MACROS="$(QUAD_MACROS)"
+
+ifneq ($(SYNTH_DIR),$(QUAD_SYNTH_DIR))
+$(QUAD_NETLIST): $(QUAD_STAMP)
+	$(MAKE) --no-print-directory quad-synth
+endif
+
+# Bench the derivative's copy on the fix cases
+quad-function: $(QUAD_STAMP)
+	signoff run signoff/aon_matcher_quad.toml --only lock,design,bench -j 4 --out build/ci/quad_function
+
+# Layout, stage by stage as the base's
+$(QUAD_RESULTS)/1_synth.odb: $(QUAD_NETLIST) $(SYNTH_SDC) flow/config.mk $(QUAD_CONFIG)
+	@mkdir -p $(QUAD_RESULTS)
+	cp $(QUAD_NETLIST) $(QUAD_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(QUAD_RESULTS)/1_2_yosys.sdc
+	$(QUAD_FLOW) do-1_synth
+
+$(QUAD_RESULTS)/2_floorplan.odb: $(QUAD_RESULTS)/1_synth.odb $(QUAD_FLOORPLAN_SCRIPTS)
+	$(QUAD_FLOW) do-floorplan
+
+$(QUAD_RESULTS)/3_3_place_gp.odb: $(QUAD_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl
+	$(QUAD_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
+	$(QUAD_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(QUAD_PLACED_DEF): $(QUAD_RESULTS)/3_place.odb
+
+$(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(QUAD_FLOW) do-cts
+
+$(QUAD_RESULTS)/5_1_grt.odb: $(QUAD_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(QUAD_FLOW) do-5_1_grt
+
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	$(QUAD_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(QUAD_DEF): $(QUAD_RESULTS)/5_route.odb flow/top_layer_rc.tcl
+	$(QUAD_FLOW) do-finish
+
+$(QUAD_GDS): $(QUAD_DEF)
+	$(QUAD_FLOW) do-gds
+
+quad-floorplan: $(QUAD_RESULTS)/2_floorplan.odb
+
+quad-place: $(QUAD_RESULTS)/3_place.odb
+
+quad-cts: $(QUAD_RESULTS)/4_cts.odb
+
+quad-grt: $(QUAD_RESULTS)/5_1_grt.odb
+
+quad: $(QUAD_DEF) $(QUAD_GDS)
+
+# Checks of the placed derivative, as CI runs them on the base
+quad-ci-flow: $(QUAD_RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_flow_logs.py $(QUAD_LOGS) 8
+
+quad-check: $(QUAD_PLACED_DEF)
+	openroad -python -exit scripts/check_floorplan.py $(QUAD_PLACED_DEF) $(QUAD_NETLIST) $(QUAD_CONFIG) \
+	    --outline quad --spare-reach-um $(SPARE_REACH_UM)
+
+quad-early: $(QUAD_PLACED_DEF)
+	signoff run signoff/aon_matcher_quad.toml --early $(QUAD_PLACED_DEF) --out build/quad_layout/early
+
+# Whole sign-off, own checks and hand-off views of the routed derivative
+signoff-quad: $(QUAD_DEF) $(QUAD_GDS) $(QUAD_NETLIST)
+	signoff run signoff/aon_matcher_quad.toml $(SIGNOFF_QUAD_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_quad
+
+quad-checks: $(QUAD_DEF) quad-synth
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(QUAD_DEF) CHECKS_WORK=build/checks_quad HOLD_LIMIT=2000 \
+	    $(QUAD_CHECKS)
+
+views-quad: $(QUAD_DEF) $(QUAD_GDS)
+	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=quad SYNTH_MACROS="$(QUAD_MACROS)" \
+	    VIEWS_ODB=$(QUAD_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_quad/parasitics \
+	    VIEWS_DEF=$(QUAD_DEF) VIEWS_GDS=$(QUAD_GDS)
+
+# Show that the derivative's hand-off outline and pins are the base's
+quad-outline:
+	python3 scripts/check_outline.py build/handoff/aon_matcher_base/aon_matcher_base.lef \
+	    build/handoff/aon_matcher_quad/aon_matcher_quad.lef
+
+# Route the derivative's global routes again in detail in a folder of its
+# own, with a marker report after every iteration, and sort the markers of
+# the first iterations by layer and by distance from the macros' pin edges
+QUAD_MARKERS := $(CURDIR)/build/quad_markers
+QUAD_MARKER_REPORTS := $(QUAD_MARKERS)/reports/asap7/aon_matcher/quad
+
+.PHONY: quad-outline quad-markers
+
+quad-markers: $(QUAD_RESULTS)/5_1_grt.odb
+	@rm -rf $(QUAD_MARKERS)
+	@mkdir -p $(QUAD_MARKERS)/results/asap7/aon_matcher/quad
+	cp $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_RESULTS)/5_1_grt.sdc $(QUAD_MARKERS)/results/asap7/aon_matcher/quad/
+	DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -drc_report_iter_step 1" \
+	    $(subst WORK_HOME=$(CURDIR)/build/quad_layout,WORK_HOME=$(QUAD_MARKERS),$(QUAD_FLOW)) do-5_2_route \
+	    >$(QUAD_MARKERS)/route.log 2>&1 || { tail -20 $(QUAD_MARKERS)/route.log; exit 1; }
+	@grep "Number of violations" $(QUAD_MARKERS)/logs/asap7/aon_matcher/quad/5_2_route.log
+	python3 scripts/route_markers.py $(QUAD_PLACED_DEF) $(foreach iteration,1 2 3 4,\
+	    $(QUAD_MARKER_REPORTS)/5_route_drc.rpt-$(iteration).rpt)
+
+# Pictures of the placed and routed derivative, and its congestion after
+# the tree
+QUAD_PICTURE := runs/aon_matcher_quad_placed.png
+QUAD_ROUTED_PICTURE := runs/aon_matcher_quad_routed.png
+QUAD_CONGESTION := runs/quad_congestion.png
+
+quad-pictures: $(QUAD_PICTURE) $(QUAD_ROUTED_PICTURE) $(QUAD_CONGESTION)
+
+$(QUAD_PICTURE): $(QUAD_PLACED_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(QUAD_PLACED_DEF) PICTURE_PNG=$@ AON_MACROS="$(QUAD_MACROS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/picture.tcl
+
+$(QUAD_ROUTED_PICTURE): $(QUAD_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(QUAD_DEF) PICTURE_PNG=$@ AON_MACROS="$(QUAD_MACROS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/picture.tcl
+
+$(QUAD_CONGESTION): $(QUAD_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_prepare.tcl
+	@mkdir -p build/quad_layout
+	CONGESTION_DEF=$(QUAD_RESULTS)/4_cts.def CONGESTION_PNG=$@ AON_MACROS="$(QUAD_MACROS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >build/quad_layout/congestion.log 2>&1 \
+	    || { tail -20 build/quad_layout/congestion.log; exit 1; }
+	@grep "^Congestion:" build/quad_layout/congestion.log
