@@ -812,9 +812,10 @@ QUAD_MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
 QUAD_CONFIG := flow/config_quad.mk
 QUAD_SYNTH_DIR := $(QUAD_WORK)/synth
 QUAD_NETLIST := $(QUAD_SYNTH_DIR)/aon_matcher.v
-QUAD_RESULTS := $(CURDIR)/build/quad_layout/results/asap7/aon_matcher/quad
-QUAD_LOGS := $(CURDIR)/build/quad_layout/logs/asap7/aon_matcher/quad
-QUAD_REPORTS := $(CURDIR)/build/quad_layout/reports/asap7/aon_matcher/quad
+QUAD_LAYOUT ?= build/quad_layout
+QUAD_RESULTS := $(CURDIR)/$(QUAD_LAYOUT)/results/asap7/aon_matcher/quad
+QUAD_LOGS := $(CURDIR)/$(QUAD_LAYOUT)/logs/asap7/aon_matcher/quad
+QUAD_REPORTS := $(CURDIR)/$(QUAD_LAYOUT)/reports/asap7/aon_matcher/quad
 QUAD_PLACED_DEF := $(QUAD_RESULTS)/3_place.def
 QUAD_DEF := $(QUAD_RESULTS)/6_final.def
 QUAD_GDS := $(QUAD_RESULTS)/6_final.gds
@@ -822,7 +823,7 @@ QUAD_GDS := $(QUAD_RESULTS)/6_final.gds
 # threads of its own, and always on that count, so that it repeats exactly
 QUAD_FLOW_THREADS := 6
 QUAD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(QUAD_CONFIG) \
-	WORK_HOME=$(CURDIR)/build/quad_layout FLOW_VARIANT=quad OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(QUAD_FLOW_THREADS)
+	WORK_HOME=$(CURDIR)/$(QUAD_LAYOUT) FLOW_VARIANT=quad OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(QUAD_FLOW_THREADS)
 QUAD_FLOORPLAN_SCRIPTS := $(QUAD_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/pin_procs.tcl flow/macros_quad.tcl flow/macro_procs.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 QUAD_CHECKS = SYNTH_DIR=$(QUAD_SYNTH_DIR) SYNTH_RTL="$(QUAD_RTL)" SYNTH_MACROS="$(QUAD_MACROS)" \
@@ -875,7 +876,7 @@ $(QUAD_RESULTS)/1_synth.odb: $(QUAD_NETLIST) $(SYNTH_SDC) flow/config.mk $(QUAD_
 $(QUAD_RESULTS)/2_floorplan.odb: $(QUAD_RESULTS)/1_synth.odb $(QUAD_FLOORPLAN_SCRIPTS)
 	$(QUAD_FLOW) do-floorplan
 
-$(QUAD_RESULTS)/3_3_place_gp.odb: $(QUAD_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl
+$(QUAD_RESULTS)/3_3_place_gp.odb: $(QUAD_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/port_buffers.tcl
 	$(QUAD_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
@@ -917,7 +918,7 @@ quad-check: $(QUAD_PLACED_DEF)
 	    --outline quad --spare-reach-um $(SPARE_REACH_UM)
 
 quad-early: $(QUAD_PLACED_DEF)
-	signoff run signoff/aon_matcher_quad.toml --early $(QUAD_PLACED_DEF) --out build/quad_layout/early
+	signoff run signoff/aon_matcher_quad.toml --early $(QUAD_PLACED_DEF) --out $(QUAD_LAYOUT)/early
 
 # Whole sign-off, own checks and hand-off views of the routed derivative
 signoff-quad: $(QUAD_DEF) $(QUAD_GDS) $(QUAD_NETLIST)
@@ -950,7 +951,7 @@ quad-markers: $(QUAD_RESULTS)/5_1_grt.odb
 	@mkdir -p $(QUAD_MARKERS)/results/asap7/aon_matcher/quad
 	cp $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_RESULTS)/5_1_grt.sdc $(QUAD_MARKERS)/results/asap7/aon_matcher/quad/
 	DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -drc_report_iter_step 1" \
-	    $(subst WORK_HOME=$(CURDIR)/build/quad_layout,WORK_HOME=$(QUAD_MARKERS),$(QUAD_FLOW)) do-5_2_route \
+	    $(subst WORK_HOME=$(CURDIR)/$(QUAD_LAYOUT),WORK_HOME=$(QUAD_MARKERS),$(QUAD_FLOW)) do-5_2_route \
 	    >$(QUAD_MARKERS)/route.log 2>&1 || { tail -20 $(QUAD_MARKERS)/route.log; exit 1; }
 	@grep "Number of violations" $(QUAD_MARKERS)/logs/asap7/aon_matcher/quad/5_2_route.log
 	python3 scripts/route_markers.py $(QUAD_PLACED_DEF) $(foreach iteration,1 2 3 4,\
@@ -973,8 +974,8 @@ $(QUAD_ROUTED_PICTURE): $(QUAD_DEF) scripts/picture.tcl
 	    openroad -exit -no_splash scripts/picture.tcl
 
 $(QUAD_CONGESTION): $(QUAD_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_prepare.tcl
-	@mkdir -p build/quad_layout
+	@mkdir -p $(QUAD_LAYOUT)
 	CONGESTION_DEF=$(QUAD_RESULTS)/4_cts.def CONGESTION_PNG=$@ AON_MACROS="$(QUAD_MACROS)" QT_QPA_PLATFORM=offscreen \
-	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >build/quad_layout/congestion.log 2>&1 \
-	    || { tail -20 build/quad_layout/congestion.log; exit 1; }
-	@grep "^Congestion:" build/quad_layout/congestion.log
+	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >$(QUAD_LAYOUT)/congestion.log 2>&1 \
+	    || { tail -20 $(QUAD_LAYOUT)/congestion.log; exit 1; }
+	@grep "^Congestion:" $(QUAD_LAYOUT)/congestion.log

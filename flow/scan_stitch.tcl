@@ -219,6 +219,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $chain [llength $order_part] [expr {double($length) / $dbu}] [expr {double($longest_hop) / $dbu}]]
 }
 
+# Buffer again the ports that global placement left on gates, where the
+# layout asks for it
+if {[info exists ::env(AON_PORT_BUFFER_CELL)]} {
+  source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+}
+
 # Keep the spare flops out of repair from here to the clock tree
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
