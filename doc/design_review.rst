@@ -7,7 +7,8 @@ SRAM clocks, their tree branches and the chains stitched by clock leaf
 added R16 to R19. A review of release 1.2's spare cells and its change of
 the largest add size, made in metal only, added R20 to R22. A review of the
 plan for the 900 MHz grade added R23 to R26, and a review of the plan for
-the block in the turned slot added W1 and W2. Each row gives the
+the block in the turned slot added W1 and W2, and a review of the plan for
+the four-bank derivative added Q1. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
@@ -268,3 +269,19 @@ every revision. The fix revisions run them on the cases in
        slice kept at least +150 ps after the tree, so neither was needed.
      - ``runs/wide.rst`` (judge loop by slice at placement and after the
        tree), and the setup slack of the derivative's sign-off.
+   * - Q1
+     - A parameter for the levels a bank edits the shared slice and top,
+       which the base and late-change revisions synthesize directly and the
+       fix, grade and turned-slot builds patch without fuzz. The frozen base
+       would be synthesized and proved again, and an edit near the size
+       patch's hunks would stop four builds, with a changed DEF seen only
+       late in a release run.
+     - Medium
+     - The shared RTL stays as it is. The four-bank shape is the patch
+       ``quad/four_bank.patch``, applied after the size patch to a copy made
+       by ``make quad-source``, with its own design file and a fault that
+       rebuilds that copy. Shared scripts take the derivative through a
+       variable only it sets or through procedures shared from one file.
+     - ``make release-defs`` in ``make signoff`` (the six final DEFs against
+       release 1.4's sums), the fix, grade and turned-slot source steps of
+       the release run, and the derivative's fault check.

@@ -89,17 +89,17 @@ rise between 256 and 264 cycles after ``rst_n`` rises.
 Timing budgets
 --------------
 
-============================  ========  ============  ==============  ============
-Item                          Base      Late change   900 MHz grade   Turned slot
-============================  ========  ============  ==============  ============
-Event link input delay        500 ps    625 ps        500 ps          500 ps
-Order link input delay        500 ps    500 ps        500 ps          500 ps
-Leg link output delay         500 ps    625 ps        500 ps          500 ps
-Clock period, functional      1.25 ns   1.25 ns       1.111 ns        1.25 ns
-Clock period, scan shift      10 ns     10 ns         10 ns           10 ns
-Port driver                   BUFx4     BUFx4         BUFx4           BUFx4
-Port load                     5 fF      5 fF          5 fF            5 fF
-============================  ========  ============  ==============  ============
+============================  ========  ============  ==============  ============  ============
+Item                          Base      Late change   900 MHz grade   Turned slot   Four banks
+============================  ========  ============  ==============  ============  ============
+Event link input delay        500 ps    625 ps        500 ps          500 ps        500 ps
+Order link input delay        500 ps    500 ps        500 ps          500 ps        500 ps
+Leg link output delay         500 ps    625 ps        500 ps          500 ps        500 ps
+Clock period, functional      1.25 ns   1.25 ns       1.111 ns        1.25 ns       1.25 ns
+Clock period, scan shift      10 ns     10 ns         10 ns           10 ns         10 ns
+Port driver                   BUFx4     BUFx4         BUFx4           BUFx4         BUFx4
+Port load                     5 fF      5 fF          5 fF            5 fF          5 fF
+============================  ========  ============  ==============  ============  ============
 
 Delays count from the mean arrival of ``clk`` at the block's registers.
 ``scan_en`` is high only in scan shift mode and must be held low in
@@ -154,13 +154,27 @@ own, so none of its views may be mixed with those of another revision. The
 second chip has no late change, so the derivative has no late-change
 revision. No 900 MHz grade exists for the turned slot yet.
 
-=======  ======================  ======================  ======================
-Product  First chip, present     First chip, next        Second chip, turned
-         floorplan               floorplan               slot
-=======  ======================  ======================  ======================
-800 MHz  as in the table above   as in the table above   ``aon_matcher_wide``
-900 MHz  ``aon_matcher_fast``    none yet                none yet
-=======  ======================  ======================  ======================
+The cost-reduced product of the first chip takes the four-bank derivative
+``aon_matcher_quad``. It holds the depth store in four ``fakeram7_256x256``
+macros instead of eight ``fakeram_256x128``, so its macro list differs
+(eight macros instead of twelve), but its outline and pins are those of
+``base``: the same die, the same pin positions, layers and order, and the
+same port budgets, so it drops into the first chip's slot on the present
+floorplan of the book partition. It rejects an add above 2^24 - 1 with
+``BAD_SIZE`` exactly as ``fix`` does, and behaves cycle for cycle as
+``fix`` at every port. Its cells, placement, clock tree and power figures
+are its own, so none of its views may be mixed with those of another
+revision. It has no late-change revision.
+
+=============  ======================  ======================  ======================
+Product        First chip, present     First chip, next        Second chip, turned
+               floorplan               floorplan               slot
+=============  ======================  ======================  ======================
+800 MHz        as in the table above   as in the table above   ``aon_matcher_wide``
+900 MHz        ``aon_matcher_fast``    none yet                none yet
+Cost-reduced   ``aon_matcher_quad``    none yet                none yet
+800 MHz
+=============  ======================  ======================  ======================
 
 Top level of the second chip
 ----------------------------
@@ -188,7 +202,8 @@ In the first chip the west edge carries the event link, the order link and
 the leg link from north to south, in the pin order of the interface
 specification, on M4. The late change moves the leg link 60 um south with
 its order unchanged. The clock, reset and scan pins are on the north edge
-on M5. The 900 MHz grade has the pins of ``base``.
+on M5. The 900 MHz grade and the four-bank derivative have the pins of
+``base``.
 
 In the derivative for the turned slot the north edge carries the three
 links on M5 from east to west, in the same order. The clock, reset and scan

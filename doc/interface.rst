@@ -393,3 +393,9 @@ Leg        ``leg_valid``, ``leg_ready``, ``leg_data[0]`` to ``leg_data[127]``
 Its east edge carries, from north to south, ``clk``, ``rst_n``,
 ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
 ``scan_out[7]``, on M4.
+
+The four-bank derivative ``aon_matcher_quad`` changes nothing at the ports.
+Its ports, packets, records, handshakes, latencies and rates are those of
+the fix revisions, and its pins stand where the base revision's stand, on
+the same edges, layers and tracks and in the same order. Only the macros
+inside differ.

@@ -636,3 +636,86 @@ about 55 ps. The derivative's fallback, in order, was the grade's netlist
 a speed patch of its own. The first placement showed neither to be needed
 (``runs/wide.rst``).
 
+
+Four-bank derivative
+--------------------
+
+A cost-reduced product of the first chip takes its depth store from the
+memory compiler's wider instance. The derivative ``aon_matcher_quad`` holds
+the 32 levels in four ``fakeram7_256x256`` banks instead of eight
+``fakeram_256x128`` banks, so the block has eight macros. Its function and
+port behaviour are those of the fix revisions, cycle for cycle, and it
+drops into the first chip's slot with the base revision's outline, pins,
+constraints, corners, margins and 500 ps budgets on every link. Nothing at
+the ports changes. Spare cells, full scan in eight chains, clock gating, the
+power grid, the feed points of the base and signals on M1 to M7 are as in
+the base revision. The flow variant ``quad`` holds its settings
+(``flow/config_quad.mk``), so no frozen revision changes.
+
+==============  ======================  =====  ============================  ====================
+Instance        Macro                   Count  Word                          Address
+==============  ======================  =====  ============================  ====================
+Depth banks     ``fakeram7_256x256``    4      Levels ``8b`` to ``8b+7``,    {series, liquidity
+                                               32 bits each                  side}
+Entries         ``fakeram_256x128``     2      As in the base                As in the base
+Head-tail-      ``fakeram7_256x32``     1      As in the base                As in the base
+count
+Free ring       ``fakeram7_256x32``     1      As in the base                As in the base
+==============  ======================  =====  ============================  ====================
+
+The 256x256 macro is 33.25 x 84 um, with one read-write port, no write mask
+and its 523 signal pins on M4 along one long edge at 144 nm pitch. Every
+depth write (event, write-back and clear) writes the whole row, so no mask
+is needed. The depth row is still read and written whole in the two bank
+slots of an event, so the pipeline, the hazards, the initialization sweep
+and every rate are those of the base. Each slice holds eight levels and one
+copy of the order's size, which drives the eight levels' judges.
+
+The shared RTL stays as it is. The four-bank shape (the wrapper
+``aon_sram_256x256``, the eight-level slice, the four-bank top and the
+emitter's gather of eight levels a bank) is the patch
+``quad/four_bank.patch``, which ``make quad-source`` applies after the size
+patch to a copy of the RTL and the model. The design file
+``quad/design.json`` lists that copy and the three macros. The derivative's
+netlist holds the state in another shape than the fix netlist, so no proof
+relates the two. The bench on the fix cases, the coverage, the mutants and
+a fault that inverts the size patch's compare stand for it.
+
+==============  ========================  ================================================
+Region          Position                  Contents
+==============  ========================  ================================================
+Depth row A     top 84 um, east side      Banks 0 (MY) and 1 (R0) face to face, their
+                                          slices in the channel between the pin edges
+Judge channel   between rows A and B      Judge, fire drivers, limit gather
+Depth row B     next 84 um                Banks 2 (MY) and 3 (R0) face to face
+South row       bottom 84 um, east side   Entry pair face to face with the walk logic in
+                                          its channel, the two 256x32 macros stacked
+                                          west of it, pins to the west
+West column     the width left            As in the base
+==============  ========================  ================================================
+
+The depth channel is sized by the base's rule (both slices' logic and a
+hold allowance of five BUFx2 a macro input at 60%, plus the halos). With
+the derivative's netlist it is 44.1 um wide, the pair spans 110.6 um and
+the west column is 27.0 um. The walk channel is as wide as a depth channel.
+The floorplan script reports every width, and the netlist fills 52.77% of
+the core.
+
+=================================  =====================================
+Item                               Four-bank derivative
+=================================  =====================================
+Core and die                       as the base, 137.646 x 275.400 um
+                                   core, 141.966 x 279.720 um die
+Pins                               as the base, positions, layers and
+                                   order
+Macro power                        6 mW a 256x256, 3 mW a 256x128,
+                                   1 mW a 256x32 (32 mW in all)
+Die area                           at most 39,711 um2
+Power at the workload              at most 48 mW
+Standard-cell area as placed       at most 6,700 um2
+Setup slack, SS                    +50 ps (aim)
+Port registers from the mean       at most 62.5 ps (5% of the period)
+clock arrival
+Hold-repair cells                  at most 2,000
+Spare group reach                  25 um
+=================================  =====================================

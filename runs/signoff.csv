@@ -89,6 +89,24 @@ aon_matcher_fast,setup_slack_ns,0.082296
 aon_matcher_fast,synth_cells,37280
 aon_matcher_fast,timed_endpoints,33012
 aon_matcher_fast,wire_length_um,466687
+aon_matcher_quad,bench_cycles,42730
+aon_matcher_quad,bench_event_interval,1.997
+aon_matcher_quad,bench_first_leg_cycles,8
+aon_matcher_quad,bench_judge_interval,1
+aon_matcher_quad,bench_status_cycles,25
+aon_matcher_quad,cell_area_um2,6283.22
+aon_matcher_quad,core_area_um2,37907.7
+aon_matcher_quad,die_area_um2,39710.7
+aon_matcher_quad,excepted_endpoints,4
+aon_matcher_quad,exceptions,4
+aon_matcher_quad,hold_slack_ns,0.008324
+aon_matcher_quad,max_delays_ns,0.75
+aon_matcher_quad,period_ns,1.25
+aon_matcher_quad,power_mw,40.8056
+aon_matcher_quad,setup_slack_ns,0.083992
+aon_matcher_quad,synth_cells,36484
+aon_matcher_quad,timed_endpoints,32368
+aon_matcher_quad,wire_length_um,414625
 aon_matcher_wide,bench_cycles,42730
 aon_matcher_wide,bench_event_interval,1.997
 aon_matcher_wide,bench_first_leg_cycles,8
