@@ -1,9 +1,10 @@
 Calamander-AON hand-off
 =======================
 
-``aon_matcher`` is delivered as six routed layouts: four revisions for the
-first chip's 800 MHz product, one grade for its 900 MHz product, and a
-derivative for the second chip's 800 MHz product. The base revision
+``aon_matcher`` is delivered as seven routed layouts: four revisions for
+the first chip's 800 MHz product, one grade for its 900 MHz product, a
+derivative for the second chip's 800 MHz product, and a four-bank
+derivative for the first chip's cost-reduced product. The base revision
 meets the port budgets and the pin positions of the book partition's
 present floorplan. The late-change revision (``eco``) is an I/O ECO of the
 routed base database. It takes 625 ps on the event inputs and the leg
@@ -45,6 +46,18 @@ tree are its own. Its netlist is proved equal to the RTL of the fix
 revisions, and it passed the whole sign-off at 1.25 ns. No late change
 exists for it, and no 900 MHz grade exists for the turned slot yet.
 
+The first chip's cost-reduced product takes the four-bank derivative
+``aon_matcher_quad``, a layout of its own at 1.25 ns in the slot of
+``base``. Its depth store is four ``fakeram7_256x256`` macros instead of
+eight ``fakeram_256x128``, so it has eight macros instead of twelve, but its
+outline, pin positions, pin layers, pin order, port budgets and power feed
+are those of ``base``, and its abstract's outline and pins are checked equal
+to the base's. It rejects an add above 2^24 - 1 with ``BAD_SIZE`` exactly as
+``fix`` does and behaves as ``fix`` at every port, cycle for cycle, but its
+cells, placement and clock tree are its own. Its netlist is proved equal to
+its own RTL, which holds the depth in another shape than the fix RTL, and it
+passed the whole sign-off at 1.25 ns. No late change exists for it.
+
 Building the views
 ------------------
 
@@ -54,9 +67,10 @@ with::
    make signoff
 
 This rebuilds the block from the RTL, signs off the four revisions, the
-900 MHz grade and the derivative, runs the own checks and ends with the
-views of all six. After a sign-off run, ``make handoff`` builds and checks
-only the views, and ``make views-wide`` those of the derivative alone. Each
+900 MHz grade and both derivatives, runs the own checks and ends with the
+views of all seven. After a sign-off run, ``make handoff`` builds and checks
+only the views, and ``make views-wide`` or ``make views-quad`` those of one
+derivative alone. Each
 revision's views lie in a folder of its own, and every file name carries
 the revision:
 
@@ -69,6 +83,7 @@ Revision       Folder                                    File name stem
 ``eco_fix``    ``build/handoff/aon_matcher_eco_fix``     ``aon_matcher_eco_fix``
 900 MHz grade  ``build/handoff/aon_matcher_fast``        ``aon_matcher_fast``
 Derivative     ``build/handoff/aon_matcher_wide``        ``aon_matcher_wide``
+Four banks     ``build/handoff/aon_matcher_quad``        ``aon_matcher_quad``
 =============  ========================================  ========================
 
 Views of each revision
@@ -100,7 +115,7 @@ File                               Content
 
 The Liberty cell is ``aon_matcher`` in every revision, and its libraries
 are named by revision and corner, from ``aon_matcher_base_SS`` to
-``aon_matcher_wide_FF``. The kit has one set of extraction rules, so the
+``aon_matcher_quad_FF``. The kit has one set of extraction rules, so the
 three SPEF files of a revision hold the same extraction.
 
 ``make signoff`` checks every folder against its revision's final DEF: the
@@ -118,7 +133,8 @@ pins are on the north edge on M5. Positions are the pin centres in um from
 the die's south-west corner. The die is 141.966 um wide and 279.720 um high.
 
 =====================================  =========================  ===================
-Pins                                   ``base``, ``fix``, grade   ``eco``, ``eco_fix``
+Pins                                   ``base``, ``fix``, grade,  ``eco``, ``eco_fix``
+                                       four banks
 =====================================  =========================  ===================
 ``ev_valid`` to ``ev_data[95]``        y 269.628 to 223.068       same
 ``ord_valid`` to ``ord_data[95]``      y 218.028 to 171.468       same
@@ -237,6 +253,32 @@ Minimum period                      1,168.0 ps  911.9 ps    787.5 ps
 
 Its registers at the ports lie at most 13.8 ps from the mean arrival at SS.
 
+The four-bank derivative has a tree of its own in the base's outline. Its
+figures come from its recording sign-off run and its views.
+
+==================================  ==========  ==========  ==========
+Figure, four banks                  SS          TT          FF
+==================================  ==========  ==========  ==========
+Mean clock arrival at the           332.9 ps    243.2 ps    191.4 ps
+registers
+``leg_valid`` clock to output       458.4 ps    328.1 ps    252.9 ps
+``leg_data[0]`` clock to output     556.1 ps    391.8 ps    296.8 ps
+``ev_data[0]`` setup, hold          -174.1,     -135.6,     -109.8,
+                                    257.2 ps    196.2 ps    158.3 ps
+Minimum period                      1,171.6 ps  907.8 ps    772.0 ps
+==================================  ==========  ==========  ==========
+
+Its registers at the ports lie at most 9.4 ps from the mean arrival at SS.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 adds the four-bank derivative ``aon_matcher_quad`` for the
+first chip's cost-reduced product and changes none of the six layouts of
+release 1.4. Their final DEFs are the same files as in release 1.4, which
+``make release-defs`` checks by their SHA-256 sums before any sign-off, and
+so are their figures (``runs/release_1_5.rst``).
+
 Changes from release 1.3
 ------------------------
 
@@ -297,6 +339,11 @@ the same pitch and offset, would cross them, at 49 points on VDD and 42 on
 VSS. A coarser M9 grid raises its IR drop above the 1.04% of the worse rail
 that sign-off measured.
 
+The four-bank derivative has the base's outline, straps and feed points.
+Each of its 256x256 macros is taken as 6 mW, so its eight macros draw
+32 mW as the base's twelve do, and sign-off measured 1.28% on the worse
+rail with the same feed.
+
 Estimates
 ---------
 
@@ -305,8 +352,9 @@ on them and are estimates:
 
 * every timing path into or out of an SRAM, which the constraints derate by
   10% at every corner, in the views as in sign-off,
-* the SRAMs' power, taken as 3 mW for each 256x128 and 1 mW for each
-  256x32, and so their share of the block's power and of the IR drop,
+* the SRAMs' power, taken as 6 mW for each 256x256, 3 mW for each 256x128
+  and 1 mW for each 256x32, and so their share of the block's power and of
+  the IR drop,
 * the power that gating the SRAM clocks saves, since the views charge
   clock-pin power on every edge whatever ``ce_in`` is.
 
@@ -327,7 +375,8 @@ What was not checked
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
   windows of each revision, and the rest were not run. In those windows
   about 69,600 markers of 15 rules that stock blocks also break were not
-  judged (69,557 markers of 14 such rules in the derivative).
+  judged (69,557 markers of 14 such rules in the derivative for the turned
+  slot, and 70,480 of 14 in the four-bank derivative).
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
 * A macro that is not clocked keeps its read data, where its model makes
@@ -335,6 +384,9 @@ What was not checked
   The RTL was traced by hand (Calamander-AON design review, R18).
 * Timing was signed off on the block alone. Flat timing with your top level
   was not run, in either chip.
+* The four-bank derivative is not proved equal to the fix revisions, since
+  its memories hold the state in another shape. Its bench on the fix cases,
+  coverage, mutants and a fault on the size compare stand for it.
 * The power feed pitch is an assumption, as given under Power.
 * The late change repairs the slew and load of its moved port nets on every
   run, and its timing only where a port path misses the flow's margins. In

@@ -8,13 +8,76 @@ base database, the metal-only change on copies of both routed layouts, the
 whole sign-off of variants ``base``, ``eco``, ``fix`` and ``eco_fix``, the
 own checks of each routed layout with the proofs against the frozen layouts,
 and the hand-off views of every revision. Since release 1.3 it also lays out
-the grade and signs it off, and since release 1.4 the turned slot too.
+the grade and signs it off, since release 1.4 the turned slot too, and
+since release 1.5 the four-bank derivative, whose synthesis and layout run
+beside the frozen layouts and whose sign-off runs beside the own checks.
 Before any sign-off it compares the frozen final DEFs with the last
 release's. Each release ran it from a fresh clone with ``build/`` pointing
 at an empty folder, at 8 threads for the layout and 4 for synthesis and
 the views. The sign-offs ran one at a time at 8 threads up to release 1.2,
 two at a time on 7 threads each in release 1.3, and three at a time on 5
 threads each in release 1.4.
+
+Release 1.5
+-----------
+
+The release 1.5 run ran on commit ``1686531`` with the sign-off in release
+mode, from a fresh clone with ``build/`` linked to an empty folder. It
+rebuilt the six frozen layouts to the final DEFs of release 1.4 (``make
+release-defs`` passed on all six sums), built the four-bank derivative to
+the final DEF of its recording run, and ended ``signoff-summary: all four
+revisions, the 900 MHz grade, the turned slot and the four-bank derivative
+SIGNOFF PASS, every own check passed`` after 7,274 s. The derivative's
+synthesis and layout (192 s) ran beside the six frozen layouts and
+``release-defs`` (489 s). The sign-offs ran three at a time on 5
+threads each, 32 to 36 minutes a group, and the derivative's sign-off took
+34 minutes beside the own checks (``runs/release_1_5.rst``).
+
+================  ==========
+Step              ``1686531``
+================  ==========
+synthesis         58 s
+fix-synthesis     60 s
+fast-synthesis    62 s
+quad-synthesis    58 s, beside the frozen layouts
+quad-layout       134 s
+base-layout       135 s
+eco-layout        27 s
+fix-layout        21 s
+eco-fix-layout    20 s
+fast-layout       150 s
+wide-layout       134 s
+release-defs      2 s
+signoff-base      1,935 s, beside signoff-eco and signoff-fast
+signoff-eco       1,901 s
+signoff-fast      2,175 s
+signoff-fix       2,161 s, beside signoff-eco-fix and signoff-wide
+signoff-eco-fix   2,179 s
+signoff-wide      2,166 s
+signoff-quad      2,042 s, beside the own checks
+base-checks       54 s, beside fix-checks
+fix-checks        87 s
+eco-checks        73 s, beside eco-fix-checks
+eco-fix-checks    100 s
+fast-checks       82 s, beside wide-checks
+wide-checks       73 s
+quad-checks       64 s
+handoff           208 s
+quad-outline      0 s
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_quad: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All seven reports are release runs with ``goals 6 of 6`` and ``record 20 of
+20``.
 
 Release 1.4
 -----------

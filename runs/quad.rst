@@ -190,3 +190,10 @@ read +8.3 ps at the fast corner, a difference of 1.8 ps inside the 10 ps
 margin. The hand-off views of the second layout passed their check, and
 ``make quad-outline`` found the abstract's size, origin and all 347 pins
 (names, directions, uses, layers and rectangles) equal to the base's.
+The same check on a copy of the derivative's abstract with ``ev_data[0]``
+moved one M4 track north (0.48 um) printed ``FAIL  pin rectangles: 1 of 347
+pins differ ['ev_data[0]']`` and ``check_outline: FAIL``, and exited 1.
+
+The release 1.5 run rebuilt the second layout from a fresh clone to the
+same final DEF and signed it off in release mode with the same figures
+(``runs/release_1_5.rst``).

@@ -54,6 +54,14 @@ Release 1.4, first     ``a4deaad``  sign-off      +74.8      0         +11.5    
 Same, resumed          ``3ac5d26``  sign-off      +74.8      0         +11.5      0           0    six PASS, not a clean run
 Release 1.4, second    ``d36d6d3``  sign-off      +74.8      0         +11.5      0           0    six PASS, two proofs no answer
 Release 1.4, six       ``e3e95e4``  sign-off      +74.8      0         +11.5      0           0    six PASS, 6,219 s; slot +82.0
+Four banks             ``d57a8be``  synthesis     +4 (est.)  .         .          .           .    36,484 cells, 5,321.8 um2
+Four banks, first      ``f973cf2``  placement     +16.5      0         .          .           .    52.77%, judge loops +187 up
+Four banks, first      ``f973cf2``  global route  +52.7      0         -66.1      0           .    judge loops +139 up
+Four banks, first      ``f973cf2``  final         +72.3      0         +12.9      0           0    2,228 hold buffers
+Four banks, first      ``f973cf2``  sign-off      +80.4      0         +12.8      0           0    ev_valid on a gate, failed
+Four banks, second     ``57e55c9``  final         +74.1      0         +10.1      0           0    276 hold buffers
+Four banks, record     ``57e55c9``  sign-off      +84.0      0         +8.3       0           0    6,283.2 um2, 40.8 mW, PASS
+Release 1.5, seven     ``1686531``  sign-off      +74.8      0         +8.3       0           0    seven PASS, 7,274 s
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -64,9 +72,15 @@ parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
 ``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as are
-releases 1.2, 1.3 and 1.4. The release 1.2 rows before it are development runs of
+releases 1.2 to 1.5. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
+
+The four-bank rows are the two layouts of ``aon_matcher_quad``
+(``runs/quad.rst``). The first one's sign-off failed the electrical check on
+a bare port and its own checks the hold-cell target. The second fixed both
+and recorded the derivative's figures. The release 1.5 row is the release
+run (``runs/clean_run.rst``, ``runs/release_1_5.rst``).
 
 The turned-slot rows are the first and only layout of ``aon_matcher_wide``
 (``runs/wide.rst``). Its first sign-off failed only the record check, which
