@@ -155,7 +155,7 @@ What changed and why
   layer and distance from the macro pin edges.
 * ``make ci`` runs the derivative's lock, design and bench checks, its
   synthesis and proof, its flow through placement, the floorplan check and
-  its early sign-off beside the other sides. It took 12.5 minutes on a
+  its early sign-off beside the other sides. It took 9.7 minutes on a
   clean clone.
 
 Open items
