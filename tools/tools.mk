@@ -64,10 +64,14 @@ equiv: $(SYNTH_NETLIST)
 # the search was seen to find the relation in about a minute in some runs and
 # to give no answer after the whole budget in others, on the same inputs.
 LAYOUT_DEF ?= build/flow/results/asap7/aon_matcher/base/3_place.def
+
+# Working folder of the layout proofs. A revision whose proofs run beside
+# another's, on the same netlist, gives a folder of its own.
+EQUIV_WORK ?= $(SYNTH_DIR)
 LAYOUT_LIBS = $(SYNTH_LIBS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
 
 equiv-layout: $(LAYOUT_DEF)
-	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layout; \
+	@set -e; mkdir -p $(EQUIV_WORK); work=$$(readlink -f $(EQUIV_WORK))/eqcheck_layout; \
 	rm -rf $$work; mkdir -p $$work/inputs/lib; \
 	echo "equiv-layout: writing the netlist of $(LAYOUT_DEF)"; \
 	LAYOUT_DEF=$$(readlink -f $(LAYOUT_DEF)) LAYOUT_NETLIST=$$work/inputs/layout.v \
@@ -104,7 +108,7 @@ EQUIV_LAYOUTS_JOB ?= tools/eqcheck_layouts.yaml
 EQUIV_LAYOUTS_SHIFT_JOB := tools/eqcheck_layouts_shift.yaml
 
 equiv-layouts: $(LAYOUT_DEF) $(FROZEN_DEF)
-	@set -e; work=$$(readlink -f $(SYNTH_DIR))/eqcheck_layouts; \
+	@set -e; mkdir -p $(EQUIV_WORK); work=$$(readlink -f $(EQUIV_WORK))/eqcheck_layouts; \
 	rm -rf $$work; mkdir -p $$work/inputs/lib; \
 	for side in frozen:$(FROZEN_DEF) layout:$(LAYOUT_DEF); do \
 	    name=$${side%%:*}; def=$${side#*:}; \
