@@ -1,5 +1,11 @@
 # Late-change I/O ECO
 
+# One script serves every start layout. The start database and its
+# constraints come in by ECO_START_ODB and ECO_START_SDC, in the flow's
+# results folder, where the change is written. The constraints take the
+# period from AON_PERIOD_PS, 1,250 ps where it is unset, and the layout
+# settings (libraries, macros, margins) are the start layout's.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 set block [ord::get_db_block]
@@ -30,17 +36,32 @@ proc leg_ports {} {
   return $ports
 }
 
-# Report the worst slack of each leg and event port group
+# Port groups of the late change: name, ports and path direction
+set port_groups {
+  "event inputs" {ev_valid ev_data[*]} from
+  "leg outputs" {leg_valid leg_data[*]} to
+  "leg ready" {leg_ready} from
+}
+
+# Report the worst slack of each leg and event port group over both
+# corners, then at each corner alone
 proc report_port_slacks {label} {
-  foreach {group ports kind} {
-    "event inputs" {ev_valid ev_data[*]} from
-    "leg outputs" {leg_valid leg_data[*]} to
-    "leg ready" {leg_ready} from
-  } {
+  foreach {group ports kind} $::port_groups {
     foreach delay {max min} {
       set path [find_timing_paths -$kind [get_ports $ports] -path_delay $delay -sort_by_slack -group_path_count 1]
       set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
       puts [format "ECO: %s, %s %s slack %s ps" $label $group $delay $slack]
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    foreach {group ports kind} $::port_groups {
+      set slacks {}
+      foreach delay {max min} {
+        set path [find_timing_paths -$kind [get_ports $ports] -path_delay $delay -corner $corner \
+                    -sort_by_slack -group_path_count 1]
+        lappend slacks [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+      }
+      puts [format "ECO: %s, %s corner, %s setup %s hold %s ps" $label $corner $group {*}$slacks]
     }
   }
 }
@@ -50,16 +71,17 @@ set start_cells [dict create]
 foreach inst [counted_instances] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-puts "ECO: [dict size $start_cells] standard cells in the base layout"
+puts "ECO: [dict size $start_cells] standard cells in the start layout"
 
-# Time the base layout at the late change's budgets
+# Time the start layout at the late change's budgets
 set ::env(EVENT_INPUT_DELAY_PS) 625
 set ::env(LEG_OUTPUT_DELAY_PS) 625
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+puts [format "ECO: clock clk, period %.1f ps" [get_property [get_clocks clk] period]]
 estimate_parasitics -global_routing
-report_port_slacks "base pins"
+report_port_slacks "start pins"
 
 # Move the leg link 60 um south on the same M4 tracks. The new span
 # overlaps the old one, so the pins go from the south end first, each onto
@@ -191,7 +213,15 @@ report_port_slacks "moved pins, extracted"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Count the cells added, resized and moved against 3% of the base
+# Report the worst setup path of each port group at the slow corner, stage
+# by stage, so that the record can say where its time goes
+foreach {group ports kind} $port_groups {
+  puts "ECO: worst setup path of the $group, slow corner, extracted"
+  report_checks -$kind [get_ports $ports] -path_delay max -corner [lindex $::env(CORNERS) 0] \
+    -format full_clock_expanded -fields {fanout cap slew input_pin} -digits 1
+}
+
+# Count the cells added, resized and moved against 3% of the start layout
 set added 0
 set resized 0
 set moved 0
