@@ -10,6 +10,7 @@ import tempfile
 CORNERS = ("SS", "TT", "FF")
 TOP = "aon_matcher"
 LINK_BUDGET_PS = 500.0
+SHIFT_PERIOD_PS = 10000.0
 FIGURE_PORTS = ("ev_valid", "ev_data[0]", "leg_valid", "leg_data[0]")
 
 
@@ -239,6 +240,34 @@ def port_max_delays(sdc_path):
     return delays
 
 
+def clock_period(text):
+    """Period of the clock clk that a constraints file creates, or None."""
+    found = re.findall(r"create_clock -name clk -period (-?[\d.]+) \[get_ports \{?clk\}?\]", text)
+    return float(found[0]) if len(found) == 1 else None
+
+
+def views_period(text):
+    """Functional period that the timing views' constraints take: the value
+    that they set, else the default of the constraints' own setting."""
+    found = re.findall(r"^set ::AON_PERIOD_PS (\S+)$", text, re.M)
+    if not found:
+        found = re.findall(r"aon_setting AON_PERIOD_PS (\S+)\]", text)
+    return float(found[-1]) if found else None
+
+
+def check_periods(report, func_text, shift_text, views_text, expected_ps):
+    """Hold the constraints of both modes and of the timing views to the
+    revision's functional period, and shift to 10 ns."""
+    for label, found, wanted in (("func constraints", clock_period(func_text), expected_ps),
+                                 ("shift constraints", clock_period(shift_text), SHIFT_PERIOD_PS),
+                                 ("timing views' constraints", views_period(views_text), expected_ps)):
+        print(f"  {label}: clk period {found} ps, expected {wanted:g} ps")
+        if found is None:
+            report.fail(f"{label} give no period of clk")
+        elif abs(found - wanted) > 0.01:
+            report.fail(f"{label} give clk a period of {found:g} ps, expected {wanted:g} ps")
+
+
 def held_ports(sdc_path):
     with open(sdc_path) as handle:
         text = handle.read()
@@ -255,6 +284,8 @@ def main():
     parser.add_argument("--name", default=TOP, help="file name stem of the views")
     parser.add_argument("--budgets", nargs=2, type=float, metavar=("EVENT_PS", "LEG_PS"),
                         help="maximum delays expected on the event inputs and the leg outputs")
+    parser.add_argument("--period", type=float, required=True, metavar="PS",
+                        help="functional clock period of the revision")
     args = parser.parse_args()
     report = Report()
     lef_path = args.lef or os.path.join(args.views, f"{args.name}.lef")
@@ -371,6 +402,16 @@ def main():
         if f"set_case_analysis {level} [get_ports {{scan_en}}]" not in text:
             report.fail(f"{path} does not hold scan_en at {level}")
     report.check("constraints of both modes", before)
+
+    # Check the clock period of both modes and of the timing views
+    before = len(report.faults)
+    texts = []
+    for path in (os.path.join(args.views, f"{args.name}_func.sdc"), os.path.join(args.views, f"{args.name}_shift.sdc"),
+                 args.sdc):
+        with open(path) as handle:
+            texts.append(handle.read())
+    check_periods(report, *texts, args.period)
+    report.check(f"clock period {args.period:g} ps", before)
 
     # Check the port budgets of both modes
     if args.budgets:
