@@ -78,21 +78,25 @@ $(FINAL_DEF): $(FLOW_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FLOW) do-gds
 
-# Rebuild the four 800 MHz revisions, the 900 MHz grade, the turned slot and
-# the four-bank derivative from the RTL, sign them off and run every own
-# check. Each step is timed and stops the run on its first failure. The six
-# frozen final DEFs must equal release 1.4's before any sign-off starts. The
-# derivative's synthesis and layout run beside the frozen layouts, and its
-# sign-off beside the own checks. Sign-off runs go three at a time, on 5
-# threads each, where they share no build folder. A release run passes
-# SIGNOFF_FLAGS=--release, which fails on any pending item.
+# Rebuild the four 800 MHz revisions, the 900 MHz grade and its late change,
+# the turned slot and the four-bank derivative and its late change from the
+# RTL, sign them off and run every own check. Each step is timed and stops
+# the run on its first failure. The seven frozen final DEFs must equal
+# release 1.5's before any sign-off starts. The derivative's synthesis,
+# layout and late change run beside the other layouts. Sign-off runs go
+# three at a time, on 5 threads each, where they share no build folder; the
+# last three, on 4 threads each, run beside the two chains of own checks. A
+# release run passes SIGNOFF_FLAGS=--release, which fails on any pending
+# item.
 SIGNOFF_THREADS := 8
 SIGNOFF_GROUP_THREADS := 5
+SIGNOFF_LAST_THREADS := 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_STEPS)
 SUBMAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=4 VIEWS_THREADS=4
 GROUPMAKE = $(SUBMAKE) SIGNOFF_THREADS=$(SIGNOFF_GROUP_THREADS)
+LASTMAKE = $(SUBMAKE) SIGNOFF_THREADS=$(SIGNOFF_LAST_THREADS)
 
 .PHONY: signoff signoff-base base-checks eco-checks layout-checks equiv-eco-base release-defs
 
@@ -102,15 +106,17 @@ signoff:
 	@$(SIGNOFF_STEP) fix-synthesis $(SUBMAKE) fix-synth
 	@$(SIGNOFF_STEP) fast-synthesis $(SUBMAKE) fast-synth
 	@{ $(SIGNOFF_STEP) quad-synthesis $(SUBMAKE) quad-synth && \
-	   $(SIGNOFF_STEP) quad-layout $(SUBMAKE) quad; } & \
+	   $(SIGNOFF_STEP) quad-layout $(SUBMAKE) quad && \
+	   $(SIGNOFF_STEP) quad-eco-layout $(SUBMAKE) quad-eco; } & \
 	    { $(SIGNOFF_STEP) base-layout $(SUBMAKE) final && \
 	      $(SIGNOFF_STEP) eco-layout $(SUBMAKE) eco && \
 	      $(SIGNOFF_STEP) fix-layout $(SUBMAKE) fix && \
 	      $(SIGNOFF_STEP) eco-fix-layout $(SUBMAKE) eco-fix && \
 	      $(SIGNOFF_STEP) fast-layout $(SUBMAKE) fast && \
-	      $(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide && \
-	      $(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs; }; second=$$?; wait $$!; first=$$?; \
+	      $(SIGNOFF_STEP) fast-eco-layout $(SUBMAKE) fast-eco && \
+	      $(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide; }; second=$$?; wait $$!; first=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0
+	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
 	@$(SIGNOFF_STEP) signoff-base $(GROUPMAKE) signoff-base & first=$$!; \
 	    $(SIGNOFF_STEP) signoff-eco $(GROUPMAKE) signoff-eco & second=$$!; \
 	    $(SIGNOFF_STEP) signoff-fast $(GROUPMAKE) signoff-fast; third=$$?; \
@@ -121,23 +127,28 @@ signoff:
 	    $(SIGNOFF_STEP) signoff-wide $(GROUPMAKE) signoff-wide; third=$$?; \
 	    wait $$first; first=$$?; wait $$second; second=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
-	@$(SIGNOFF_STEP) signoff-quad $(GROUPMAKE) signoff-quad & third=$$!; \
+	@$(SIGNOFF_STEP) signoff-quad $(LASTMAKE) signoff-quad & third=$$!; \
+	    $(SIGNOFF_STEP) signoff-fast-eco $(LASTMAKE) signoff-fast-eco & fourth=$$!; \
+	    $(SIGNOFF_STEP) signoff-quad-eco $(LASTMAKE) signoff-quad-eco & fifth=$$!; \
 	    { $(SIGNOFF_STEP) base-checks $(SUBMAKE) base-checks && \
 	      $(SIGNOFF_STEP) eco-checks $(SUBMAKE) eco-checks && \
 	      $(SIGNOFF_STEP) fast-checks $(SUBMAKE) fast-checks && \
-	      $(SIGNOFF_STEP) quad-checks $(SUBMAKE) quad-checks; } & first=$$!; \
+	      $(SIGNOFF_STEP) fast-eco-checks $(SUBMAKE) fast-eco-checks && \
+	      $(SIGNOFF_STEP) quad-checks $(SUBMAKE) quad-checks && \
+	      $(SIGNOFF_STEP) quad-eco-checks $(SUBMAKE) quad-eco-checks; } & first=$$!; \
 	    { $(SIGNOFF_STEP) fix-checks $(SUBMAKE) fix-checks && \
 	      $(SIGNOFF_STEP) eco-fix-checks $(SUBMAKE) eco-fix-checks && \
 	      $(SIGNOFF_STEP) wide-checks $(SUBMAKE) wide-checks; }; second=$$?; \
-	    wait $$first; first=$$?; wait $$third; third=$$?; \
-	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+	    wait $$first; first=$$?; wait $$third; third=$$?; wait $$fourth; fourth=$$?; wait $$fifth; fifth=$$?; \
+	    test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0 -a $$fifth -eq 0
 	@$(SIGNOFF_STEP) handoff $(SUBMAKE) handoff
 	@$(SIGNOFF_STEP) quad-outline $(SUBMAKE) quad-outline
+	@$(SIGNOFF_STEP) eco-outlines $(SUBMAKE) eco-outlines
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
 
-# Compare the six frozen revisions' final DEFs with release 1.4's
-release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF) $(WIDE_DEF)
-	sha256sum -c runs/release_1_4.sha256
+# Compare the seven frozen layouts' final DEFs with release 1.5's
+release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF) $(WIDE_DEF) $(QUAD_DEF)
+	sha256sum -c runs/release_1_5.sha256
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
@@ -217,7 +228,7 @@ ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_flow_logs.py $(FLOW_LOGS)
 
 # Bench cases and own checks
-.PHONY: cases model-test function xprop xprop-gates scan-shift equiv-placed ci
+.PHONY: cases model-test views-period-test function xprop xprop-gates scan-shift equiv-placed ci
 
 cases:
 	python3 tests/gen_cases.py
@@ -232,6 +243,10 @@ function:
 xprop:
 	python3 scripts/xprop_check.py
 
+# The views check's period test, on cut constraints files
+views-period-test:
+	python3 -m pytest -q tests/test_views_period.py
+
 xprop-gates: $(SYNTH_NETLIST)
 	python3 scripts/xprop_check.py --netlist $(SYNTH_NETLIST) --work build/xprop_gates
 
@@ -242,9 +257,9 @@ scan-shift: $(PLACED_DEF)
 # turned slot's and the four-bank derivative's share no build folder once
 # the fix revisions' sources are copied, so they run side by side. Each side runs its targets in order
 # with -j1, because the stock flow's stages must not run in parallel.
-CI_BASE := tools-check model-test function fix-model-test fix-function xprop synth equiv cells ci-flow place check \
-	early xprop-gates scan-shift equiv-placed
-CI_FAST := fast-function fast-synth fast-ci-flow fast-place fast-check fast-early
+CI_BASE := tools-check model-test views-period-test function fix-model-test fix-function xprop synth equiv cells \
+	ci-flow place check early xprop-gates scan-shift equiv-placed
+CI_FAST := fast-function late-change-configs fast-synth fast-ci-flow fast-place fast-check fast-early
 CI_WIDE := wide-function fix-synth wide-ci-flow wide-place wide-check wide-early
 CI_QUAD := quad-function quad-synth quad-ci-flow quad-place quad-check quad-early
 
@@ -332,6 +347,7 @@ VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_SPEF_DIR ?= build/signoff_full/parasitics
 VIEWS_BUDGETS ?= 500 500
+VIEWS_PERIOD_PS ?= 1250
 VIEWS_SDC = $(VIEWS_WORK)/views.sdc
 VIEWS_LAYOUT = $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pins.txt
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
@@ -344,16 +360,17 @@ views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
 
 .PHONY: views views-eco handoff revision-views
 
-# Views of every revision, the 900 MHz grade, the turned slot and the
-# four-bank derivative, whose outline and pins must be the base's
-handoff: views views-eco views-fix views-eco-fix views-fast views-wide views-quad
+# Views of every revision, the 900 MHz grade, the turned slot, the four-bank
+# derivative and the late change of the grade and the derivative. Each is
+# checked at its own period and port budgets.
+handoff: views views-eco views-fix views-eco-fix views-fast views-wide views-quad views-fast-eco views-quad-eco
 
 views: $(VIEWS_DEF) $(VIEWS_GDS)
 	$(MAKE) --no-print-directory revision-views VIEWS_REVISION=base
 
 revision-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_PARASITICS) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)/$(VIEWS_NAME).gds
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --name $(VIEWS_NAME) --def $(VIEWS_DEF) \
-	    --sdc $(VIEWS_SDC) --budgets $(VIEWS_BUDGETS)
+	    --sdc $(VIEWS_SDC) --budgets $(VIEWS_BUDGETS) --period $(VIEWS_PERIOD_PS)
 
 $(VIEWS_SDC): flow/aon_matcher.sdc flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_WORK)
@@ -634,6 +651,7 @@ fast-checks: $(FAST_DEF) fast-synth
 
 views-fast: $(FAST_DEF) $(FAST_GDS)
 	AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory revision-views VIEWS_REVISION=fast \
+	    VIEWS_PERIOD_PS=$(FAST_PERIOD_PS) \
 	    VIEWS_ODB=$(FAST_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/signoff_fast/parasitics \
 	    VIEWS_DEF=$(FAST_DEF) VIEWS_GDS=$(FAST_GDS)
 
@@ -979,3 +997,111 @@ $(QUAD_CONGESTION): $(QUAD_RESULTS)/4_cts.odb scripts/congestion.tcl flow/grt_pr
 	    openroad -threads 4 -exit -no_splash scripts/congestion.tcl >$(QUAD_LAYOUT)/congestion.log 2>&1 \
 	    || { tail -20 $(QUAD_LAYOUT)/congestion.log; exit 1; }
 	@grep "^Congestion:" $(QUAD_LAYOUT)/congestion.log
+
+# Late change on the 900 MHz grade and on the four-bank derivative. The late
+# change's own script runs on a copy of each start layout's routed database,
+# under that layout's settings (its constraints' period, its macros'
+# Liberty and LEF) and in a work folder of its own, so that the frozen
+# layouts and the late change of the 800 MHz base keep theirs. Each runs on
+# a thread count of its own, so that it repeats exactly.
+LATE_CHANGE_THREADS := 8
+FAST_ECO_WORK := $(CURDIR)/build/fast_eco_layout
+FAST_ECO_RESULTS := $(FAST_ECO_WORK)/results/asap7/aon_matcher/fast
+FAST_ECO_LOGS := $(FAST_ECO_WORK)/logs/asap7/aon_matcher/fast
+FAST_ECO_DEF := $(FAST_ECO_RESULTS)/6_final.def
+FAST_ECO_GDS := $(FAST_ECO_RESULTS)/6_final.gds
+FAST_ECO_FLOW = AON_PERIOD_PS=$(FAST_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FAST_CONFIG) WORK_HOME=$(FAST_ECO_WORK) FLOW_VARIANT=fast \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LATE_CHANGE_THREADS)
+SIGNOFF_FAST_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+QUAD_ECO_WORK := $(CURDIR)/build/quad_eco_layout
+QUAD_ECO_RESULTS := $(QUAD_ECO_WORK)/results/asap7/aon_matcher/quad
+QUAD_ECO_LOGS := $(QUAD_ECO_WORK)/logs/asap7/aon_matcher/quad
+QUAD_ECO_DEF := $(QUAD_ECO_RESULTS)/6_final.def
+QUAD_ECO_GDS := $(QUAD_ECO_RESULTS)/6_final.gds
+QUAD_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(QUAD_CONFIG) \
+	WORK_HOME=$(QUAD_ECO_WORK) FLOW_VARIANT=quad OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LATE_CHANGE_THREADS)
+SIGNOFF_QUAD_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Arguments: start results folder, flow command, results folder, logs folder
+define late_change
+	@mkdir -p $(3)
+	cp $(1)/6_final.odb $(3)/5_eco_start.odb
+	cp $(1)/6_final.sdc $(3)/5_eco_start.sdc
+	ECO_START_ODB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_SDC=$(CURDIR)/flow/aon_matcher.sdc \
+	    $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_io.tcl RUN_LOG_NAME_STEM=5_eco >/dev/null \
+	    || { tail -20 $(4)/5_eco.log; exit 1; }
+	@grep "^ECO:" $(4)/5_eco.log
+endef
+
+.PHONY: fast-eco quad-eco signoff-fast-eco signoff-quad-eco fast-eco-checks quad-eco-checks views-fast-eco \
+	views-quad-eco eco-outlines late-change-configs
+
+fast-eco: $(FAST_ECO_DEF) $(FAST_ECO_GDS)
+
+quad-eco: $(QUAD_ECO_DEF) $(QUAD_ECO_GDS)
+
+$(FAST_ECO_DEF): $(FAST_DEF) flow/eco_io.tcl flow/aon_matcher.sdc
+	$(call late_change,$(FAST_RESULTS),$(FAST_ECO_FLOW),$(FAST_ECO_RESULTS),$(FAST_ECO_LOGS))
+
+$(FAST_ECO_GDS): $(FAST_ECO_DEF)
+	$(FAST_ECO_FLOW) do-gds
+
+$(QUAD_ECO_DEF): $(QUAD_DEF) flow/eco_io.tcl flow/aon_matcher.sdc
+	$(call late_change,$(QUAD_RESULTS),$(QUAD_ECO_FLOW),$(QUAD_ECO_RESULTS),$(QUAD_ECO_LOGS))
+
+$(QUAD_ECO_GDS): $(QUAD_ECO_DEF)
+	$(QUAD_ECO_FLOW) do-gds
+
+# Whole sign-off of each, in a configuration of its own
+signoff-fast-eco: $(FAST_ECO_DEF) $(FAST_ECO_GDS) $(FAST_NETLIST)
+	signoff run signoff/aon_matcher_fast-eco.toml $(SIGNOFF_FAST_ECO_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_fast_eco
+
+signoff-quad-eco: $(QUAD_ECO_DEF) $(QUAD_ECO_GDS) $(QUAD_NETLIST)
+	signoff run signoff/aon_matcher_quad-eco.toml $(SIGNOFF_QUAD_ECO_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff_quad_eco
+
+# Own checks of each as of its start layout, at the late change's free span
+# below the leg link, and the proofs against its own RTL copy and against
+# its start layout's netlist. The proofs run in a folder of their own, which
+# no other job empties.
+fast-eco-checks: $(FAST_ECO_DEF) $(FAST_DEF) $(FAST_NETLIST)
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(FAST_ECO_DEF) CHECKS_WORK=build/checks_fast_eco \
+	    HOLD_LIMIT=2000 LEG_FREE_UM=10 EQUIV_WORK=build/checks_fast_eco/proofs $(FAST_CHECKS)
+	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(FAST_ECO_DEF) FROZEN_DEF=$(FAST_DEF) \
+	    EQUIV_WORK=build/checks_fast_eco/proofs $(FAST_CHECKS)
+
+quad-eco-checks: $(QUAD_ECO_DEF) $(QUAD_DEF) $(QUAD_NETLIST)
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DEF=$(QUAD_ECO_DEF) CHECKS_WORK=build/checks_quad_eco \
+	    HOLD_LIMIT=2000 LEG_FREE_UM=10 EQUIV_WORK=build/checks_quad_eco/proofs $(QUAD_CHECKS)
+	$(MAKE) --no-print-directory equiv-layouts LAYOUT_DEF=$(QUAD_ECO_DEF) FROZEN_DEF=$(QUAD_DEF) \
+	    EQUIV_WORK=build/checks_quad_eco/proofs $(QUAD_CHECKS)
+
+# Hand-off views of each, written from its own layout at its own period and
+# at the late change's budgets
+views-fast-eco: $(FAST_ECO_DEF) $(FAST_ECO_GDS)
+	AON_PERIOD_PS=$(FAST_PERIOD_PS) EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 \
+	    $(MAKE) --no-print-directory revision-views VIEWS_REVISION=fast_eco VIEWS_PERIOD_PS=$(FAST_PERIOD_PS) \
+	    VIEWS_ODB=$(FAST_ECO_RESULTS)/6_final.odb VIEWS_BUDGETS="625 625" \
+	    VIEWS_SPEF_DIR=build/signoff_fast_eco/parasitics VIEWS_DEF=$(FAST_ECO_DEF) VIEWS_GDS=$(FAST_ECO_GDS)
+
+views-quad-eco: $(QUAD_ECO_DEF) $(QUAD_ECO_GDS)
+	EVENT_INPUT_DELAY_PS=625 LEG_OUTPUT_DELAY_PS=625 $(MAKE) --no-print-directory revision-views \
+	    VIEWS_REVISION=quad_eco SYNTH_MACROS="$(QUAD_MACROS)" VIEWS_ODB=$(QUAD_ECO_RESULTS)/6_final.odb \
+	    VIEWS_BUDGETS="625 625" VIEWS_SPEF_DIR=build/signoff_quad_eco/parasitics \
+	    VIEWS_DEF=$(QUAD_ECO_DEF) VIEWS_GDS=$(QUAD_ECO_GDS)
+
+# Show that each new revision's hand-off outline and pins are those of the
+# 800 MHz late change
+eco-outlines:
+	python3 scripts/check_outline.py build/handoff/aon_matcher_eco/aon_matcher_eco.lef \
+	    build/handoff/aon_matcher_fast_eco/aon_matcher_fast_eco.lef
+	python3 scripts/check_outline.py build/handoff/aon_matcher_eco/aon_matcher_eco.lef \
+	    build/handoff/aon_matcher_quad_eco/aon_matcher_quad_eco.lef
+
+# Read both configurations and run their lock and design checks, which need
+# no layout
+late-change-configs: $(FAST_STAMP) $(QUAD_STAMP)
+	signoff validate signoff/aon_matcher_fast-eco.toml
+	signoff validate signoff/aon_matcher_quad-eco.toml
+	signoff run signoff/aon_matcher_fast-eco.toml --only lock,design -j 4 --out build/ci/fast_eco_configs
+	signoff run signoff/aon_matcher_quad-eco.toml --only lock,design -j 4 --out build/ci/quad_eco_configs

@@ -8,18 +8,22 @@ import sys
 from pathlib import Path
 
 STEPS = ("synthesis", "fix-synthesis", "fast-synthesis", "quad-synthesis", "base-layout", "eco-layout",
-         "fix-layout", "eco-fix-layout", "fast-layout", "release-defs", "wide-layout", "quad-layout",
-         "signoff-base", "signoff-fast", "signoff-eco", "signoff-fix", "signoff-eco-fix", "signoff-wide",
-         "signoff-quad", "base-checks", "eco-checks", "fast-checks", "fix-checks", "eco-fix-checks",
-         "wide-checks", "quad-checks", "handoff", "quad-outline")
+         "fix-layout", "eco-fix-layout", "fast-layout", "fast-eco-layout", "wide-layout", "quad-layout",
+         "quad-eco-layout", "release-defs", "signoff-base", "signoff-fast", "signoff-eco", "signoff-fix",
+         "signoff-eco-fix", "signoff-wide", "signoff-quad", "signoff-fast-eco", "signoff-quad-eco", "base-checks",
+         "eco-checks", "fast-checks", "fast-eco-checks", "fix-checks", "eco-fix-checks", "wide-checks",
+         "quad-checks", "quad-eco-checks", "handoff", "quad-outline", "eco-outlines")
 VERDICTS = {"signoff-base": "aon_matcher-base", "signoff-eco": "aon_matcher-eco",
             "signoff-fix": "aon_matcher-fix", "signoff-eco-fix": "aon_matcher-eco_fix",
             "signoff-fast": "aon_matcher_fast", "signoff-wide": "aon_matcher_wide",
-            "signoff-quad": "aon_matcher_quad"}
+            "signoff-quad": "aon_matcher_quad", "signoff-fast-eco": "aon_matcher_fast-eco",
+            "signoff-quad-eco": "aon_matcher_quad-eco"}
 REPORTS = {"signoff-base": "build/signoff_full/report.json", "signoff-eco": "build/signoff_eco/report.json",
            "signoff-fix": "build/signoff_fix/report.json", "signoff-eco-fix": "build/signoff_eco_fix/report.json",
            "signoff-fast": "build/signoff_fast/report.json", "signoff-wide": "build/signoff_wide/report.json",
-           "signoff-quad": "build/signoff_quad/report.json"}
+           "signoff-quad": "build/signoff_quad/report.json",
+           "signoff-fast-eco": "build/signoff_fast_eco/report.json",
+           "signoff-quad-eco": "build/signoff_quad_eco/report.json"}
 CHECK_LINES = re.compile(r"^(Every item passed|\d+ items failed|scan: (PASS|FAIL).*|xprop: (PASS|FAIL).*"
                          r"|slvt_share .*|hold_cells .*|standard_cells .*|spare_area_pct .*|spare_groups .*|equiv-layouts?: PASS.*|check_views: (PASS|FAIL).*"
                          r"|equiv: PASS.*|check_outline: (PASS|FAIL).*|Checking .*)$")
@@ -67,8 +71,8 @@ def main():
             problems.append(f"{name} is not signed off")
 
     # Give the own checks' summary lines
-    for label in ("base-checks", "eco-checks", "fix-checks", "eco-fix-checks", "fast-checks", "wide-checks",
-                  "quad-checks", "quad-outline"):
+    for label in ("base-checks", "eco-checks", "fix-checks", "eco-fix-checks", "fast-checks", "fast-eco-checks",
+                  "wide-checks", "quad-checks", "quad-eco-checks", "quad-outline", "eco-outlines"):
         log = steps_dir / f"{label}.log"
         if log.exists():
             print(f"  {label}:")
@@ -79,8 +83,8 @@ def main():
     if problems:
         print("signoff-summary: NOT SIGNED OFF: " + "; ".join(problems))
         return 1
-    print("signoff-summary: all four revisions, the 900 MHz grade, the turned slot and the four-bank"
-          " derivative SIGNOFF PASS, every own check passed")
+    print("signoff-summary: all four revisions, the 900 MHz grade and its late change, the turned slot and"
+          " the four-bank derivative and its late change SIGNOFF PASS, every own check passed")
     return 0
 
 
