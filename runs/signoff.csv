@@ -89,6 +89,24 @@ aon_matcher_fast,setup_slack_ns,0.082296
 aon_matcher_fast,synth_cells,37280
 aon_matcher_fast,timed_endpoints,33012
 aon_matcher_fast,wire_length_um,466687
+aon_matcher_fast-eco,bench_cycles,42730
+aon_matcher_fast-eco,bench_event_interval,1.997
+aon_matcher_fast-eco,bench_first_leg_cycles,8
+aon_matcher_fast-eco,bench_judge_interval,1
+aon_matcher_fast-eco,bench_status_cycles,25
+aon_matcher_fast-eco,cell_area_um2,6482.56
+aon_matcher_fast-eco,core_area_um2,37907.7
+aon_matcher_fast-eco,die_area_um2,39710.7
+aon_matcher_fast-eco,excepted_endpoints,4
+aon_matcher_fast-eco,exceptions,4
+aon_matcher_fast-eco,hold_slack_ns,0.011539
+aon_matcher_fast-eco,max_delays_ns,0.611
+aon_matcher_fast-eco,period_ns,1.111
+aon_matcher_fast-eco,power_mw,48.6271
+aon_matcher_fast-eco,setup_slack_ns,0.082296
+aon_matcher_fast-eco,synth_cells,37280
+aon_matcher_fast-eco,timed_endpoints,33012
+aon_matcher_fast-eco,wire_length_um,473545
 aon_matcher_quad,bench_cycles,42730
 aon_matcher_quad,bench_event_interval,1.997
 aon_matcher_quad,bench_first_leg_cycles,8
@@ -107,6 +125,24 @@ aon_matcher_quad,setup_slack_ns,0.083992
 aon_matcher_quad,synth_cells,36484
 aon_matcher_quad,timed_endpoints,32368
 aon_matcher_quad,wire_length_um,414625
+aon_matcher_quad-eco,bench_cycles,42730
+aon_matcher_quad-eco,bench_event_interval,1.997
+aon_matcher_quad-eco,bench_first_leg_cycles,8
+aon_matcher_quad-eco,bench_judge_interval,1
+aon_matcher_quad-eco,bench_status_cycles,25
+aon_matcher_quad-eco,cell_area_um2,6283.16
+aon_matcher_quad-eco,core_area_um2,37907.7
+aon_matcher_quad-eco,die_area_um2,39710.7
+aon_matcher_quad-eco,excepted_endpoints,4
+aon_matcher_quad-eco,exceptions,4
+aon_matcher_quad-eco,hold_slack_ns,0.007865
+aon_matcher_quad-eco,max_delays_ns,0.75
+aon_matcher_quad-eco,period_ns,1.25
+aon_matcher_quad-eco,power_mw,40.8073
+aon_matcher_quad-eco,setup_slack_ns,0.083992
+aon_matcher_quad-eco,synth_cells,36484
+aon_matcher_quad-eco,timed_endpoints,32368
+aon_matcher_quad-eco,wire_length_um,422018
 aon_matcher_wide,bench_cycles,42730
 aon_matcher_wide,bench_event_interval,1.997
 aon_matcher_wide,bench_first_leg_cycles,8
