@@ -8,7 +8,9 @@ added R16 to R19. A review of release 1.2's spare cells and its change of
 the largest add size, made in metal only, added R20 to R22. A review of the
 plan for the 900 MHz grade added R23 to R26, and a review of the plan for
 the block in the turned slot added W1 and W2, and a review of the plan for
-the four-bank derivative added Q1. Each row gives the
+the four-bank derivative added Q1, and a review of the plan for the late
+change on the grade and the four-bank derivative added L1 to L4. Each row
+gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs. The bench runs are
 those of the sign-off command's bench check, which ``make signoff`` runs for
@@ -285,3 +287,54 @@ every revision. The fix revisions run them on the cases in
      - ``make release-defs`` in ``make signoff`` (the six final DEFs against
        release 1.4's sums), the fix, grade and turned-slot source steps of
        the release run, and the derivative's fault check.
+   * - L1
+     - The plan moved the 130 leg pins but listed ``leg_ready`` among the
+       pins that keep their place. The late change's script moves all 130,
+       ``leg_ready`` included, and ``eco``'s frozen table excepts it. An
+       except list written from the plan would fail the frozen pin check,
+       and keeping ``leg_ready`` in place would break the link's pin order
+       and the match with ``eco``'s abstract.
+     - High
+     - ``leg_ready`` moves with the link and keeps its 500 ps input
+       budget. Both new frozen tables except the same 130 pins as
+       ``eco``'s.
+     - The frozen check of both new sign-offs (``frozen.except allows 130
+       changes``), the pin order check at the 10 um free span, and ``make
+       eco-outlines``, which finds all 347 pins of both abstracts equal to
+       ``eco``'s (``runs/late_change.rst``).
+   * - L2
+     - The grade's and the derivative's layout settings stop make for any
+       flow variant but their own, and the late change's rule runs under
+       the base's settings, whose Liberty and LEF lists lack
+       ``fakeram7_256x256``. The derivative's late change would time its
+       four depth banks as black boxes and stream a GDS without them.
+     - High
+     - Each late change runs under its start layout's settings and flow
+       variant, in a work folder of its own (``build/fast_eco_layout``,
+       ``build/quad_eco_layout``). Only the sign-off names are new. The
+       derivative's views and proofs take its macro list.
+     - The sign-off of ``aon_matcher_quad-eco``, whose slack, LVS and DRC
+       checks read the 256x256 macros, and its views check.
+   * - L3
+     - The late change's views rule passes only the two 625 ps budgets,
+       and the views' constraints fall back to 1,250 ps where the period is
+       unset. The views check read the budgets and the clock's presence but
+       not the period, so 800 MHz views of the 900 MHz revision would be
+       handed off.
+     - High
+     - The grade's late-change views are written at 1,111 ps, and the views
+       check takes the expected period of every revision and fails on
+       another.
+     - ``make views-fast-eco``, and the views of the grade's late change
+       written at 1,250 ps, which failed the check
+       (``runs/late_change.rst``). ``make views-period-test`` in CI.
+   * - L4
+     - Each new revision reuses its start's netlist, so its proofs would
+       run in the start's synthesis folder, which the start's checks empty
+       while ``make signoff`` runs sign-offs and chains of checks side by
+       side. Release 1.4's first clean run failed this way.
+     - Medium
+     - The proofs of each new revision run in a folder of its own
+       (``EQUIV_WORK``), and its checks run in the same chain as its
+       start's.
+     - The release run of 1.6 from a fresh clone (``runs/release_1_6.rst``).

@@ -1,10 +1,12 @@
 Calamander-AON hand-off
 =======================
 
-``aon_matcher`` is delivered as seven routed layouts: four revisions for
-the first chip's 800 MHz product, one grade for its 900 MHz product, a
-derivative for the second chip's 800 MHz product, and a four-bank
-derivative for the first chip's cost-reduced product. The base revision
+``aon_matcher`` is delivered as nine routed layouts: four revisions for
+the first chip's 800 MHz product, a grade and its late change for its
+900 MHz product, a derivative for the second chip's 800 MHz product, and a
+four-bank derivative and its late change for the first chip's cost-reduced
+product. The integration notes give the one to take for each chip,
+floorplan and product (Revisions and the largest add size). The base revision
 meets the port budgets and the pin positions of the book partition's
 present floorplan. The late-change revision (``eco``) is an I/O ECO of the
 routed base database. It takes 625 ps on the event inputs and the leg
@@ -32,8 +34,14 @@ outline, macros, pin positions, pin order and port budgets. It rejects an
 add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does and behaves as
 ``fix`` at every port, cycle for cycle, but its cells, placement and clock
 tree are its own. Its netlist is proved equal to the RTL of the fix
-revisions, and it passed the whole sign-off at 1.111 ns. No late change
-exists for it.
+revisions, and it passed the whole sign-off at 1.111 ns. For the next
+floorplan it takes ``aon_matcher_fast-eco``, the late change made on the
+routed grade by the same script as ``eco``: the 625 ps budgets, the leg
+link with ``leg_ready`` 60 um further south, and the outline and pins of
+``eco``, at 1.111 ns. The repair swapped 23 of the leg link's port buffers
+to SLVT in place and changed nothing else; the clock tree, the macros and
+every other cell and pin are the grade's. Its netlist is proved equal to
+the grade's, scan chains included, and to the RTL of the fix revisions.
 
 The second chip's floorplan turns the partition's slot a quarter turn
 clockwise, so the book partition abuts the block on the north. Its 800 MHz
@@ -56,7 +64,12 @@ to the base's. It rejects an add above 2^24 - 1 with ``BAD_SIZE`` exactly as
 ``fix`` does and behaves as ``fix`` at every port, cycle for cycle, but its
 cells, placement and clock tree are its own. Its netlist is proved equal to
 its own RTL, which holds the depth in another shape than the fix RTL, and it
-passed the whole sign-off at 1.25 ns. No late change exists for it.
+passed the whole sign-off at 1.25 ns. For the next floorplan it takes
+``aon_matcher_quad-eco``, the late change made on the routed derivative by
+the same script, with the outline, pins and budgets of ``eco``. The repair
+resized five event input buffers to delay cells in place and changed
+nothing else. Its netlist is proved equal to the derivative's, scan chains
+included, and to the derivative's own RTL.
 
 Building the views
 ------------------
@@ -67,10 +80,10 @@ with::
    make signoff
 
 This rebuilds the block from the RTL, signs off the four revisions, the
-900 MHz grade and both derivatives, runs the own checks and ends with the
-views of all seven. After a sign-off run, ``make handoff`` builds and checks
-only the views, and ``make views-wide`` or ``make views-quad`` those of one
-derivative alone. Each
+900 MHz grade, both derivatives and the two new late changes, runs the own
+checks and ends with the views of all nine. After a sign-off run, ``make
+handoff`` builds and checks only the views, and ``make views-fast-eco`` or
+any other ``views-`` target those of one layout alone. Each
 revision's views lie in a folder of its own, and every file name carries
 the revision:
 
@@ -84,6 +97,10 @@ Revision       Folder                                    File name stem
 900 MHz grade  ``build/handoff/aon_matcher_fast``        ``aon_matcher_fast``
 Derivative     ``build/handoff/aon_matcher_wide``        ``aon_matcher_wide``
 Four banks     ``build/handoff/aon_matcher_quad``        ``aon_matcher_quad``
+Grade, late    ``build/handoff/aon_matcher_fast_eco``    ``aon_matcher_fast_eco``
+change
+Four banks,    ``build/handoff/aon_matcher_quad_eco``    ``aon_matcher_quad_eco``
+late change
 =============  ========================================  ========================
 
 Views of each revision
@@ -121,8 +138,12 @@ three SPEF files of a revision hold the same extraction.
 ``make signoff`` checks every folder against its revision's final DEF: the
 abstract's pins and obstructions, the pin order, the netlist's ports, the
 GDS stream, the SPEF, the constraints of both modes with their port budgets,
-and each Liberty view's pins and arcs. Held to the base budgets, the late
-change's constraints failed the check on every event input and leg output.
+and each Liberty view's pins and arcs, and the clock period of both modes'
+constraints and of the timing views against the revision's own (1.111 ns
+for the grade and its late change, 1.25 ns for the others). Held to the
+base budgets, the late change's constraints failed the check on every event
+input and leg output. Written at 1.25 ns, the views of the grade's late
+change failed the period check (``runs/late_change.rst``).
 
 Pins
 ----
@@ -134,7 +155,8 @@ the die's south-west corner. The die is 141.966 um wide and 279.720 um high.
 
 =====================================  =========================  ===================
 Pins                                   ``base``, ``fix``, grade,  ``eco``, ``eco_fix``
-                                       four banks
+                                       four banks                 and both new late
+                                                                  changes
 =====================================  =========================  ===================
 ``ev_valid`` to ``ev_data[95]``        y 269.628 to 223.068       same
 ``ord_valid`` to ``ord_data[95]``      y 218.028 to 171.468       same
@@ -165,7 +187,9 @@ Port budgets
 
 ============================  ========  ===========  =========================
 Ports                         base,     eco,         Kind
-                              fix       eco_fix
+                              fix       eco_fix,
+                                        late
+                                        changes
 ============================  ========  ===========  =========================
 ``ev_valid``, ``ev_data``     500 ps    625 ps       Input delay
 ``ord_valid``, ``ord_data``   500 ps    500 ps       Input delay
@@ -179,8 +203,10 @@ The budgets count from the mean arrival of ``clk`` at the block's
 registers. In the resolved constraints they are written against the clock
 pin of one register that lies nearest that mean, with a minimum delay of 0,
 a ``BUFx4`` driver on every input and 5 fF on every output. The 900 MHz
-grade and the derivative have the budgets of ``base``. The period is 1.25 ns
-in functional mode (1.111 ns in the grade) and 10 ns in scan shift mode,
+grade and both derivatives have the budgets of ``base``, and the late
+changes of the grade and of the four-bank derivative those of ``eco``. The
+period is 1.25 ns in functional mode (1.111 ns in the grade and its late
+change) and 10 ns in scan shift mode,
 with 35 ps of setup and 8 ps of hold uncertainty. ``scan_en`` is held at 0
 in functional mode and at 1 in shift mode.
 
@@ -269,6 +295,46 @@ Minimum period                      1,171.6 ps  907.8 ps    772.0 ps
 ==================================  ==========  ==========  ==========
 
 Its registers at the ports lie at most 9.4 ps from the mean arrival at SS.
+
+The late changes of the grade and of the four-bank derivative keep their
+start's tree and registers. Their clock figures come from their first
+sign-off runs, the others from their views (``runs/late_change.rst``). The
+setup and hold of ``ev_data[0]`` and the minimum period are their start's
+within 0.1 ps. Their leg outputs are later, because their wires run 60 um
+further.
+
+==================================  ==========  ==========  ==========
+Figure, grade's late change         SS          TT          FF
+==================================  ==========  ==========  ==========
+Mean clock arrival at the           338.4 ps    .           .
+registers
+``leg_valid`` clock to output       532.8 ps    375.2 ps    285.1 ps
+``leg_data[0]`` clock to output     581.1 ps    409.4 ps    311.0 ps
+Registers at the ports from the     8.9 ps      .           .
+mean arrival
+==================================  ==========  ==========  ==========
+
+==================================  ==========  ==========  ==========
+Figure, four banks' late change     SS          TT          FF
+==================================  ==========  ==========  ==========
+Mean clock arrival at the           332.9 ps    .           .
+registers
+``leg_valid`` clock to output       491.0 ps    349.4 ps    267.8 ps
+``leg_data[0]`` clock to output     585.2 ps    411.7 ps    312.2 ps
+Registers at the ports from the     9.4 ps      .           .
+mean arrival
+==================================  ==========  ==========  ==========
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 adds ``aon_matcher_fast-eco`` and ``aon_matcher_quad-eco``, the
+late change on the 900 MHz grade and on the four-bank derivative, and
+changes none of the seven layouts of release 1.5. Their final DEFs are the
+same files as in release 1.5, which ``make release-defs`` checks by their
+SHA-256 sums in ``runs/release_1_5.sha256`` before any sign-off, and so are
+their figures (``runs/release_1_6.rst``). The views check now also holds
+every revision's views to its period.
 
 Changes from release 1.4
 ------------------------
@@ -376,7 +442,8 @@ What was not checked
   windows of each revision, and the rest were not run. In those windows
   about 69,600 markers of 15 rules that stock blocks also break were not
   judged (69,557 markers of 14 such rules in the derivative for the turned
-  slot, and 70,480 of 14 in the four-bank derivative).
+  slot, 70,480 of 14 in the four-bank derivative, and 68,350 and 70,521 in
+  the late changes of the grade and of the four-bank derivative).
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
 * A macro that is not clocked keeps its read data, where its model makes
@@ -390,7 +457,37 @@ What was not checked
 * The power feed pitch is an assumption, as given under Power.
 * The late change repairs the slew and load of its moved port nets on every
   run, and its timing only where a port path misses the flow's margins. In
-  the delivered late change neither changed a cell, so the timing repair
-  was exercised only in a trial with forced margins.
+  ``eco`` neither changed a cell. In the grade's late change the setup
+  repair swapped 23 leg output buffers to SLVT, and in the four-bank
+  derivative's the hold repair resized five event input buffers; the
+  derivative's worst hold end, ``ev_data[72]``, kept its cells, and its
+  slack fell from +8.3 to +7.9 ps for a cause that was not traced.
 * The routed design contains HB delay cells that the platform lists as
   not to be used. They pass DRC, LVS and every electrical check.
+
+Rebuilding an earlier release
+-----------------------------
+
+Each release is one commit, which you rebuild with ``git checkout`` of the
+commit and the same ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+``build/``:
+
+=======  ===========  ============================================
+Release  Commit       Record
+=======  ===========  ============================================
+1.5      ``1686531``  ``runs/release_1_5.rst``, seven final DEFs in
+                      ``runs/release_1_5.sha256``
+1.4      ``e3e95e4``  ``runs/release_1_4.rst``, six final DEFs in
+                      ``runs/release_1_4.sha256``
+1.3      ``d726e04``  ``runs/release_1_3.rst``, five final DEFs in
+                      ``runs/release_1_3.sha256``
+1.2      ``7908529``  ``runs/release_1_2.rst``, four final DEFs in
+                      ``runs/release_1_2.sha256``
+1.1      ``908c897``  ``runs/release_1_1.rst``
+1.0      ``0315b95``  ``runs/release_1_0.rst``
+=======  ===========  ============================================
+
+The lock now also holds limits that older commits lack, so copy the
+missing ``signoff/*.limits.toml`` files into the checkout first (the
+four-bank derivative's for release 1.4, and the turned slot's too for
+older ones), or the lock check of every configuration fails.

@@ -89,19 +89,25 @@ rise between 256 and 264 cycles after ``rst_n`` rises.
 Timing budgets
 --------------
 
-============================  ========  ============  ==============  ============  ============
-Item                          Base      Late change   900 MHz grade   Turned slot   Four banks
-============================  ========  ============  ==============  ============  ============
-Event link input delay        500 ps    625 ps        500 ps          500 ps        500 ps
-Order link input delay        500 ps    500 ps        500 ps          500 ps        500 ps
-Leg link output delay         500 ps    625 ps        500 ps          500 ps        500 ps
-Clock period, functional      1.25 ns   1.25 ns       1.111 ns        1.25 ns       1.25 ns
-Clock period, scan shift      10 ns     10 ns         10 ns           10 ns         10 ns
-Port driver                   BUFx4     BUFx4         BUFx4           BUFx4         BUFx4
-Port load                     5 fF      5 fF          5 fF            5 fF          5 fF
-============================  ========  ============  ==============  ============  ============
+============================  ========  ==============  ==============  ============  ============
+Item                          Base      Late changes    900 MHz grade   Turned slot   Four banks
+============================  ========  ==============  ==============  ============  ============
+Event link input delay        500 ps    625 ps          500 ps          500 ps        500 ps
+Order link input delay        500 ps    500 ps          500 ps          500 ps        500 ps
+``leg_ready`` input delay     500 ps    500 ps          500 ps          500 ps        500 ps
+Leg link output delay         500 ps    625 ps          500 ps          500 ps        500 ps
+Clock period, functional      1.25 ns   1.25 ns,        1.111 ns        1.25 ns       1.25 ns
+                                        1.111 ns for
+                                        the grade's
+Clock period, scan shift      10 ns     10 ns           10 ns           10 ns         10 ns
+Port driver                   BUFx4     BUFx4           BUFx4           BUFx4         BUFx4
+Port load                     5 fF      5 fF            5 fF            5 fF          5 fF
+============================  ========  ==============  ==============  ============  ============
 
-Delays count from the mean arrival of ``clk`` at the block's registers.
+The late changes are ``eco`` and ``eco_fix`` of the 800 MHz block,
+``aon_matcher_fast-eco`` of the grade and ``aon_matcher_quad-eco`` of the
+four-bank derivative. Delays count from the mean arrival of ``clk`` at the
+block's registers.
 ``scan_en`` is high only in scan shift mode and must be held low in
 functional mode.
 
@@ -142,7 +148,12 @@ of ``base``, on the present floorplan of the book partition. It rejects an
 add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` does, and behaves
 cycle for cycle as ``fix`` at every port. Its cells, placement and clock
 tree are its own, so none of its views may be mixed with those of the
-800 MHz revisions. The grade has no late-change revision.
+800 MHz revisions. On the next floorplan of the book partition the faster
+product takes ``aon_matcher_fast-eco``, the late change made on the routed
+grade by the same script as ``eco``: the event input and leg output
+budgets at 625 ps, the leg link 60 um further south with ``leg_ready`` and
+the bit order, and everything else of the grade, clock tree included. Its
+outline and pins are those of ``eco``, and it runs at 1.111 ns.
 
 The second chip's 800 MHz product takes the derivative
 ``aon_matcher_wide``. It is a separate base-layer build at 1.25 ns for the
@@ -164,17 +175,26 @@ floorplan of the book partition. It rejects an add above 2^24 - 1 with
 ``BAD_SIZE`` exactly as ``fix`` does, and behaves cycle for cycle as
 ``fix`` at every port. Its cells, placement, clock tree and power figures
 are its own, so none of its views may be mixed with those of another
-revision. It has no late-change revision.
+revision. On the next floorplan of the book partition the cost-reduced
+product takes ``aon_matcher_quad-eco``, the late change made on the routed
+derivative by the same script, with the outline, pins and budgets of
+``eco`` and the derivative's eight macros.
 
-=============  ======================  ======================  ======================
-Product        First chip, present     First chip, next        Second chip, turned
-               floorplan               floorplan               slot
-=============  ======================  ======================  ======================
-800 MHz        as in the table above   as in the table above   ``aon_matcher_wide``
-900 MHz        ``aon_matcher_fast``    none yet                none yet
-Cost-reduced   ``aon_matcher_quad``    none yet                none yet
+=============  ======================  ========================  ======================
+Product        First chip, present     First chip, next          Second chip, turned
+               floorplan               floorplan                 slot
+=============  ======================  ========================  ======================
+800 MHz        as in the table above   as in the table above     ``aon_matcher_wide``
+900 MHz        ``aon_matcher_fast``    ``aon_matcher_fast-eco``  none
+Cost-reduced   ``aon_matcher_quad``    ``aon_matcher_quad-eco``  none
 800 MHz
-=============  ======================  ======================  ======================
+=============  ======================  ========================  ======================
+
+The second chip has no 900 MHz or cost-reduced product, so no revision is
+built for them in the turned slot. Each late-change revision is only taken
+once the top level approves the next floorplan. Until then the product
+keeps the revision of the present floorplan, whose views differ in the leg
+link's pins and the two 625 ps budgets.
 
 Top level of the second chip
 ----------------------------
@@ -203,7 +223,7 @@ the leg link from north to south, in the pin order of the interface
 specification, on M4. The late change moves the leg link 60 um south with
 its order unchanged. The clock, reset and scan pins are on the north edge
 on M5. The 900 MHz grade and the four-bank derivative have the pins of
-``base``.
+``base``, and their late changes the pins of ``eco``.
 
 In the derivative for the turned slot the north edge carries the three
 links on M5 from east to west, in the same order. The clock, reset and scan

@@ -719,3 +719,65 @@ clock arrival
 Hold-repair cells                  at most 2,000
 Spare group reach                  25 um
 =================================  =====================================
+
+Late change on the grade and the four-bank derivative
+-----------------------------------------------------
+
+The late change belongs to the first chip's next floorplan of the book
+partition, not to one product. When the top level approves that
+floorplan, every product of the first chip needs a revision with the moved
+leg link and the 625 ps budgets. The late change is therefore made on the
+routed 900 MHz grade and on the routed four-bank derivative as well, each
+on its own final database, and both revisions of every product are
+delivered.
+
+=============  ======================  ==========================  ======================
+Product        First chip, present     First chip, next            Second chip
+               floorplan               floorplan
+=============  ======================  ==========================  ======================
+800 MHz        ``base``, ``fix``       ``eco``, ``eco_fix``        ``aon_matcher_wide``
+900 MHz        ``aon_matcher_fast``    ``aon_matcher_fast-eco``    none
+Cost-reduced   ``aon_matcher_quad``    ``aon_matcher_quad-eco``    none
+800 MHz
+=============  ======================  ==========================  ======================
+
+==================  ==========================================================
+Item                Late change on the grade and on the derivative
+==================  ==========================================================
+Sign-off names      ``aon_matcher_fast-eco`` and ``aon_matcher_quad-eco``, each
+                    in a configuration of its own that includes the locked
+                    limits of its level; the grade's and the derivative's own
+                    configurations keep their names
+Layout settings     the start layout's: the grade's period of 1,111 ps, the
+                    derivative's 256x256 views among the macros, each in a
+                    work folder of its own
+Start database      the routed final database of the grade and of the
+                    derivative
+Change              as in ``eco``: event input delay (``ev_valid``,
+                    ``ev_data``) and leg output delay (``leg_valid``,
+                    ``leg_data``) to 625 ps; the 130 pins of the leg link
+                    (``leg_valid``, ``leg_ready``, ``leg_data``) 1,250 M4
+                    tracks (60 um) south, shape, layer, edge and bit order
+                    unchanged; ``leg_ready`` keeps its 500 ps input budget;
+                    ``ord_*``, clock, reset and scan keep pins and budgets
+Held                clock tree (no clock cell added, moved or resized),
+                    macros and every pin outside the leg link; at most 3% of
+                    the start layout's standard-cell instances added,
+                    resized or moved; the repair may only buffer and resize
+                    cells on the port nets
+Proofs              each layout's netlist equal to its start layout's and to
+                    its own RTL copy, in folders of its own
+Pins                the outline and pins of ``eco``
+Views               at the revision's own period and the 625 ps budgets,
+                    checked at that period
+Own targets         as the start layout's, at the free span of 10 um below
+                    the leg link
+==================  ==========================================================
+
+One script makes every late change (``flow/eco_io.tcl``). The start
+database and the results folder come in by variable, and the period through
+the constraints' ``AON_PERIOD_PS``, so ``eco``'s own run and final DEF stay
+as they are. At 1.111 ns the event inputs keep 1,111 - 625 - 35 = 451 ps
+inside the block before derates, against 590 ps at 1.25 ns. The seven
+layouts of release 1.5 are frozen: their final DEFs equal release 1.5's
+sums, which ``make release-defs`` checks before any sign-off.
