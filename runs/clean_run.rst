@@ -10,13 +10,87 @@ own checks of each routed layout with the proofs against the frozen layouts,
 and the hand-off views of every revision. Since release 1.3 it also lays out
 the grade and signs it off, since release 1.4 the turned slot too, and
 since release 1.5 the four-bank derivative, whose synthesis and layout run
-beside the frozen layouts and whose sign-off runs beside the own checks.
-Before any sign-off it compares the frozen final DEFs with the last
-release's. Each release ran it from a fresh clone with ``build/`` pointing
+beside the frozen layouts and whose sign-off runs beside the own checks,
+and since release 1.6 the late change on the grade and on the four-bank
+derivative. Before any sign-off it compares the frozen final DEFs with the
+last release's. Each release ran it from a fresh clone with ``build/`` pointing
 at an empty folder, at 8 threads for the layout and 4 for synthesis and
 the views. The sign-offs ran one at a time at 8 threads up to release 1.2,
 two at a time on 7 threads each in release 1.3, and three at a time on 5
 threads each in release 1.4.
+
+Release 1.6
+-----------
+
+The release 1.6 run ran on commit ``634e30d`` with the sign-off in release
+mode, from a fresh clone with ``build/`` linked to an empty folder. It
+rebuilt the seven frozen layouts to the final DEFs of release 1.5 (``make
+release-defs`` passed on all seven sums), built both late changes to the
+final DEFs of their first runs, and ended ``signoff-summary: all four
+revisions, the 900 MHz grade and its late change, the turned slot and the
+four-bank derivative and its late change SIGNOFF PASS, every own check
+passed`` after 9,590 s, 2,316 s more than release 1.5's. The derivative's
+synthesis, layout and late change (308 s) ran beside the other layouts
+(662 s). The first two groups of sign-offs ran three at a time on 5 threads
+each, 42 to 45 minutes a group. The last three ran on 4 threads each beside
+the two chains of own checks and took 51 to 54 minutes, which is most of
+the run's growth (``runs/release_1_6.rst``).
+
+================  ==========
+Step              ``634e30d``
+================  ==========
+synthesis         81 s
+fix-synthesis     80 s
+fast-synthesis    82 s
+quad-synthesis    79 s, beside the other layouts
+quad-layout       178 s
+quad-eco-layout   51 s
+base-layout       177 s
+eco-layout        41 s
+fix-layout        25 s
+eco-fix-layout    22 s
+fast-layout       171 s
+fast-eco-layout   44 s
+wide-layout       182 s
+release-defs      3 s
+signoff-base      2,449 s, beside signoff-eco and signoff-fast
+signoff-eco       2,422 s
+signoff-fast      2,685 s
+signoff-fix       2,458 s, beside signoff-eco-fix and signoff-wide
+signoff-eco-fix   2,507 s
+signoff-wide      2,513 s
+signoff-quad      3,088 s, beside signoff-fast-eco, signoff-quad-eco and
+                  the own checks
+signoff-fast-eco  3,212 s
+signoff-quad-eco  3,191 s
+base-checks       71 s, beside fix-checks
+fix-checks        124 s
+eco-checks        124 s, beside eco-fix-checks
+eco-fix-checks    167 s
+fast-checks       132 s, beside wide-checks
+wide-checks       120 s
+fast-eco-checks   108 s
+quad-checks       94 s
+quad-eco-checks   83 s
+handoff           268 s
+quad-outline      1 s
+eco-outlines      1 s
+================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS aon_matcher-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aon_matcher-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher-eco_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_quad: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_fast-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS aon_matcher_quad-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+All nine reports are release runs with ``goals 6 of 6`` and ``record 20 of
+20``.
 
 Release 1.5
 -----------

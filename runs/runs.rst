@@ -62,6 +62,9 @@ Four banks, first      ``f973cf2``  sign-off      +80.4      0         +12.8    
 Four banks, second     ``57e55c9``  final         +74.1      0         +10.1      0           0    276 hold buffers
 Four banks, record     ``57e55c9``  sign-off      +84.0      0         +8.3       0           0    6,283.2 um2, 40.8 mW, PASS
 Release 1.5, seven     ``1686531``  sign-off      +74.8      0         +8.3       0           0    seven PASS, 7,274 s
+Grade, late change     ``5fa1663``  ECO sign-off  +82.3      0         +11.5      0           0    23 cells resized, PASS
+Four banks, late chg.  ``5fa1663``  ECO sign-off  +84.0      0         +7.9       0           0    5 cells resized, PASS
+Release 1.6, nine      ``634e30d``  sign-off      +74.8      0         +7.9       0           0    nine PASS, 9,590 s
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -72,7 +75,7 @@ parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
 ``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as are
-releases 1.2 to 1.5. The release 1.2 rows before it are development runs of
+releases 1.2 to 1.6. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
 
@@ -93,3 +96,8 @@ The 900 MHz rows are the grade's development runs at 1.111 ns
 (``runs/fast.rst``). Its global route rows give hold before the routed
 repair, and the old-netlist row placed the fix revisions' 1.25 ns netlist
 with the grade's settings, by hand and outside make.
+
+The late-change rows are the first runs of ``aon_matcher_fast-eco`` and
+``aon_matcher_quad-eco`` on the routed grade and derivative of release
+1.5's clean run, whose sign-offs recorded their rows in
+``runs/signoff.csv`` (``runs/late_change.rst``).
