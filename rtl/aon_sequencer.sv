@@ -477,10 +477,12 @@ module aon_sequencer
       staged_op <= write_op;
       staged_kind <= write_job_kind;
       staged_htc <= htc_read_data;
-      if (write_op.op == OP_EVENT && row_overflow)
-        staged_op.code <= ST_OVERFLOW;
-      if (write_op.op == OP_CANCEL && write_count == '0)
-        staged_op.code <= ST_NOT_FOUND;
+      // Decide the code from this read alone, because a replay starts from
+      // the stale attempt's staged copy
+      if (write_op.op == OP_EVENT)
+        staged_op.code <= row_overflow ? ST_OVERFLOW : ST_NONE;
+      if (write_op.op == OP_CANCEL)
+        staged_op.code <= (write_count == '0) ? ST_NOT_FOUND : ST_NONE;
     end
   end
 
