@@ -97,7 +97,9 @@ module aon_event_in
     end
   end
 
-  assign ev_ready = ready_q;
+  // Close the link on the first edge of the synchronized reset, which
+  // clears ready_q only on that edge
+  assign ev_ready = ready_q && rst_n;
 
   assign head_valid = count != 2'd0;
   assign {head_code, head_series, head_side, head_level, head_sequence, head_quantity} = buffer[0];

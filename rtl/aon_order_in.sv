@@ -136,7 +136,9 @@ module aon_order_in
     end
   end
 
-  assign ord_ready = ready_q;
+  // Close the link on the first edge of the synchronized reset, which
+  // clears ready_q only on that edge
+  assign ord_ready = ready_q && rst_n;
 
   assign head_valid = count != 2'd0;
   assign {head_kind, head_code, head_series, head_side, head_limit, head_size, head_id} = buffer[0];

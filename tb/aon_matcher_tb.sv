@@ -14,6 +14,7 @@ module aon_matcher_tb;
   localparam int SWEEP_MIN = 256;
   localparam int SWEEP_MAX = 264;
   localparam int CLOSE_EDGE = 5;
+  localparam int READY_CLOSE_EDGE = 3;
   localparam int INITIAL_RESET_MIN = 4;
 
   // Watchdog limits in cycles
@@ -416,7 +417,7 @@ module aon_matcher_tb;
       rising = 1'b1;
       rise_base = edge_number - 1;
     end
-    if (!blocked || edge_number < fall_edge + CLOSE_EDGE - 1) return;
+    if (!blocked || edge_number < fall_edge + READY_CLOSE_EDGE - 1) return;
 
     // Catch each ready output rising after the sweep
     if (rising && !event_ready_rose && late_ev_ready === 1'b1) begin
@@ -442,7 +443,7 @@ module aon_matcher_tb;
       fail($sformatf("ev_ready is %b at edge %0d after rst_n fell, before the sweep ended", late_ev_ready, edge_number - fall_edge + 1));
     if (!order_ready_rose && late_ord_ready !== 1'b0)
       fail($sformatf("ord_ready is %b at edge %0d after rst_n fell, before the sweep ended", late_ord_ready, edge_number - fall_edge + 1));
-    if (late_leg_valid !== 1'b0)
+    if (edge_number >= fall_edge + CLOSE_EDGE - 1 && late_leg_valid !== 1'b0)
       fail($sformatf("leg_valid is %b at edge %0d after rst_n fell, before the sweep ended", late_leg_valid, edge_number - fall_edge + 1));
   endtask
 
