@@ -82,14 +82,18 @@ module aon_list_mgr
   localparam int QUEUE_DEPTH = 4;
 
   // Maintenance states
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     M_IDLE,
     M_CLAIM,
     M_DRAIN_READ,
     M_DRAIN_WRITE,
     M_APPEND_READ,
     M_APPEND_LINK,
-    M_APPEND_WRITE
+    M_APPEND_WRITE,
+    M_RELINK_READ,
+    M_RELINK_CHECK,
+    M_RELINK_FIX_READ,
+    M_RELINK_FIX_WRITE
   } maint_t;
 
   // Job details kept by the walk unit
@@ -178,9 +182,20 @@ module aon_list_mgr
   logic [8:0]   push_pred;
   logic [8:0]   push_link;
   logic         queue_pop;
-  logic         queue_ok;
-  logic         run_fired_next;
-  logic         survivor_any_next;
+  logic         pair_found;
+
+  // Pairs beyond the queue, found again after the walk by following the
+  // old chain and matching the fired indices in the free ring
+  logic         spill_push;
+  logic [8:0]   spill_count;
+  logic [8:0]   run_ring_start;
+  logic [8:0]   relink_index;
+  logic [8:0]   relink_pred;
+  logic [8:0]   relink_ring;
+  logic         relink_in_run;
+  logic [8:0]   relink_expected;
+  logic         relink_fired;
+  logic         relink_start;
 
   // Free ring
   logic [8:0]   free_head;
@@ -243,7 +258,6 @@ module aon_list_mgr
   logic         target_last_next;
   logic [9:0]   target_remain_next;
   logic         taken_full;
-  logic         drain_start;
   logic         end_maint;
   logic         add_full;
   logic         result_walked;
@@ -340,12 +354,8 @@ module aon_list_mgr
   assign stage_match = stage_id == walk_job.id;
   assign cancel_hit = result_valid && result_kind == JOB_CANCEL && result_match;
   assign flush_now = (stage_valid && stage_unconfirmed && !job_taken_q) || cancel_hit;
-  // Judge only while the queue has room for every repair that can follow
-  assign run_fired_next = result_walked ? (result_removed && survivor_any) : run_fired;
-  assign survivor_any_next = survivor_any || (result_walked && !result_removed);
-  assign queue_ok = int'(queue_count) + int'(queue_push) + int'(run_fired_next && survivor_any_next) <= QUEUE_DEPTH;
   assign judge_ready = stage_valid && (stage_kind == JOB_WALK || stage_kind == JOB_ADD_JUDGE) &&
-                       (!stage_unconfirmed || job_taken_q) && queue_ok && !maint_busy && !flush_now;
+                       (!stage_unconfirmed || job_taken_q) && !maint_busy && !flush_now;
   assign stage_consume = stage_valid && !flush_now &&
                          ((stage_kind == JOB_CANCEL) ? ((!stage_unconfirmed || job_taken_q) && !maint_busy) : judge_enable);
   assign stage_free = !stage_valid || stage_consume;
@@ -401,13 +411,16 @@ module aon_list_mgr
             rest_full = free_count == '0;
           end
         end
+        // A job on the walked row is taken only if the last judge does not
+        // fire, because the claim would then write W over its bank write
         default: begin
           if (idle_start && !target_valid) begin
             take_job = 1'b1;
             take_firm = 1'b1;
-          end else if (chain_start && !target_valid && job_key != walk_job.key) begin
+          end else if (chain_start && !target_valid) begin
             take_job = 1'b1;
-            take_firm = 1'b1;
+            take_firm = job_key != walk_job.key;
+            take_cond = job_key == walk_job.key;
           end
         end
       endcase
@@ -451,9 +464,7 @@ module aon_list_mgr
     end
   end
 
-  assign entry_port_busy = maint_state == M_DRAIN_READ || maint_state == M_DRAIN_WRITE ||
-                           maint_state == M_APPEND_READ || maint_state == M_APPEND_LINK ||
-                           maint_state == M_APPEND_WRITE;
+  assign entry_port_busy = maint_state != M_IDLE && maint_state != M_CLAIM;
   assign fetch = target_valid_next && !entry_port_busy;
   assign fetch_index = target_index_next;
 
@@ -610,10 +621,29 @@ module aon_list_mgr
   end
 
   // Queue a link repair: after a run of fires, or for a cancel in mid-list
-  assign queue_push = (result_valid && result_kind == JOB_WALK && !fire_q && run_fired && survivor_any) ||
+  assign pair_found = (result_valid && result_kind == JOB_WALK && !fire_q && run_fired && survivor_any) ||
                       (cancel_hit && survivor_any && !result_last);
+  assign queue_push = pair_found && queue_count != 3'(QUEUE_DEPTH);
+  assign spill_push = pair_found && queue_count == 3'(QUEUE_DEPTH);
   assign push_pred = survivor_last;
   assign push_link = cancel_hit ? result_link : result_index;
+
+  // Count the pairs past a full queue, down again as each is repaired
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_count <= '0;
+    end else if (spill_push) begin
+      spill_count <= spill_count + 9'd1;
+    end else if (maint_state == M_RELINK_FIX_WRITE) begin
+      spill_count <= spill_count - 9'd1;
+    end
+  end
+
+  // Keep the ring position of each run's first fire
+  always_ff @(posedge clk) begin
+    if (result_walked && result_removed && !run_fired)
+      run_ring_start <= free_tail;
+  end
 
   always_ff @(posedge clk) begin
     logic [2:0] fill;
@@ -672,6 +702,9 @@ module aon_list_mgr
       end
     end else if (maint_state == M_APPEND_READ) begin
       free_ce = 1'b1;
+    end else if (maint_state == M_RELINK_READ) begin
+      free_ce = 1'b1;
+      free_addr = relink_ring[8:1];
     end
   end
 
@@ -719,11 +752,9 @@ module aon_list_mgr
     end_htc = {end_job.count - removed, new_tail, new_head};
   end
 
-  // Start maintenance at the end of a job, for an add that rests, or when
-  // the unlink queue fills in mid-walk
+  // Start maintenance at the end of a job or for an add that rests
   assign add_full = result_kind == JOB_ADD_JUDGE && !fire_q && free_count == '0;
   assign end_maint = end_block && !add_full && !(result_kind == JOB_CANCEL && !cancel_hit);
-  assign drain_start = !end_block && !queue_ok;
   assign maint_busy = maint_state != M_IDLE;
 
   always_comb begin
@@ -749,20 +780,42 @@ module aon_list_mgr
         end else if (start_rest) begin
           maint_next = M_APPEND_READ;
           claim_key_next = job_key;
-        end else if (drain_start) begin
-          maint_next = M_DRAIN_READ;
-          claim_key_next = walk_job.key;
         end
       end
       M_CLAIM: begin
-        maint_next = (queue_count != '0) ? M_DRAIN_READ : M_IDLE;
+        if (queue_count != '0)
+          maint_next = M_DRAIN_READ;
+        else if (spill_count != '0)
+          maint_next = M_RELINK_READ;
+        else
+          maint_next = M_IDLE;
       end
       M_DRAIN_READ: begin
         maint_next = M_DRAIN_WRITE;
       end
       M_DRAIN_WRITE: begin
         queue_pop = 1'b1;
-        maint_next = (queue_count > 3'd1) ? M_DRAIN_READ : M_IDLE;
+        if (queue_count > 3'd1)
+          maint_next = M_DRAIN_READ;
+        else if (spill_count != '0)
+          maint_next = M_RELINK_READ;
+        else
+          maint_next = M_IDLE;
+      end
+      M_RELINK_READ: begin
+        maint_next = M_RELINK_CHECK;
+      end
+      M_RELINK_CHECK: begin
+        if (relink_fired || !relink_in_run)
+          maint_next = M_RELINK_READ;
+        else
+          maint_next = M_RELINK_FIX_READ;
+      end
+      M_RELINK_FIX_READ: begin
+        maint_next = M_RELINK_FIX_WRITE;
+      end
+      M_RELINK_FIX_WRITE: begin
+        maint_next = (spill_count == 9'd1) ? M_IDLE : M_RELINK_READ;
       end
       M_APPEND_READ: begin
         maint_next = M_APPEND_LINK;
@@ -818,6 +871,39 @@ module aon_list_mgr
       maint_new_index <= popped_index;
   end
 
+  // Follow the old chain from the first spilled pair: a link that matches
+  // the next fired index in the ring is skipped, and the first survivor
+  // after a run becomes the new link of the survivor before it. Past the
+  // walk's last push the ring holds stale indices, so nothing matches there.
+  assign relink_expected = relink_ring[0] ? free_rd[FREE_HIGH_LSB +: 9] : free_rd[FREE_LOW_LSB +: 9];
+  assign relink_fired = entry_rd[ENT_LINK_LSB +: 9] == relink_expected && relink_ring != free_tail;
+
+  assign relink_start = (maint_state == M_CLAIM || maint_state == M_DRAIN_WRITE) && maint_next == M_RELINK_READ;
+
+  always_ff @(posedge clk) begin
+    if (spill_push && spill_count == '0) begin
+      relink_pred <= push_pred;
+      relink_ring <= run_ring_start;
+    end
+    if (relink_start) begin
+      relink_index <= relink_pred;
+      relink_in_run <= 1'b0;
+    end
+    if (maint_state == M_RELINK_CHECK) begin
+      relink_index <= entry_rd[ENT_LINK_LSB +: 9];
+      if (relink_fired) begin
+        relink_ring <= relink_ring + 9'd1;
+        relink_in_run <= 1'b1;
+      end else if (!relink_in_run) begin
+        relink_pred <= entry_rd[ENT_LINK_LSB +: 9];
+      end
+    end
+    if (maint_state == M_RELINK_FIX_WRITE) begin
+      relink_pred <= relink_index;
+      relink_in_run <= 1'b0;
+    end
+  end
+
   // Drive the entry port: maintenance first, else the chain
   always_comb begin
     logic [127:0] relinked;
@@ -847,6 +933,21 @@ module aon_list_mgr
         entry_ce = maint_count != '0;
         entry_we = maint_count != '0;
         entry_addr = maint_tail;
+        entry_wd = relinked;
+      end
+      M_RELINK_READ, M_RELINK_CHECK: begin
+        entry_ce = maint_state == M_RELINK_READ;
+        entry_addr = relink_index;
+      end
+      M_RELINK_FIX_READ: begin
+        entry_ce = 1'b1;
+        entry_addr = relink_pred;
+      end
+      M_RELINK_FIX_WRITE: begin
+        relinked[ENT_LINK_LSB +: 9] = relink_index;
+        entry_ce = 1'b1;
+        entry_we = 1'b1;
+        entry_addr = relink_pred;
         entry_wd = relinked;
       end
       M_APPEND_WRITE: begin
