@@ -27,7 +27,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=rates",
       "+test=r1_append",
       "+test=r2_same_row",
       "+test=r5_unlink",

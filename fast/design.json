@@ -27,7 +27,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=tests/cases/fix",
-      "+test=basic +cases=tests/cases/fix",
+      "+test=rates +cases=tests/cases/fix",
       "+test=r1_append +cases=tests/cases/fix",
       "+test=r2_same_row +cases=tests/cases/fix",
       "+test=r5_unlink +cases=tests/cases/fix",

@@ -1024,7 +1024,7 @@ def port_timing_phases(case):
         for fit in pattern:
             case.add(series, BUY, 0, rng.randint(1, 10) if fit else case.never(10**6))
         case.drain(16)
-        check(aon.unlinks(pattern) <= 3, f"pattern {index} can stall the walk")
+        check(aon.unlinks(pattern) <= 4, f"pattern {index} has more unlinks than the queue holds")
         expected = aon.partition_record_edge(2, 0, pattern)
         case.begin("status_cycles", expected)
         records = case.event(series, ASK, 0, 100)
@@ -1326,16 +1326,265 @@ def large_fill_traffic(case):
     case.drain(8)
 
 
-def make_basic_large(max_size=None):
-    case = Case("basic_large", 1, max_size)
+# Rests under both size rules, and no row of the rates case reaches it
+# until an event adds a multiple of it
+MISS_SIZE = (1 << 24) - 1
+
+
+def walk_status_edge(accepted, walk_accepted, judged):
+    """Give the edge of a rejected event's status record right behind an event
+    whose walk judges that many orders and fires none.
+
+    A rejected packet is never held, on the walked row as on any other, but
+    its status job is taken no earlier than the edge of the walk's last
+    judge, and a walk of one order ends as late as one of two. The record
+    therefore leaves on the later of accepted + 8 and walk_accepted + 8 +
+    max(judged, 2), as a cancel that compares nothing would.
+    """
+    return max(accepted + aon.STATUS_CYCLES,
+               walk_accepted + aon.STATUS_CYCLES + max(judged, 2))
+
+
+def same_row_bursts(case):
+    rng = case.random
+
+    case.comment("Two sell orders on series 33 that no bid event fires")
+    for _ in range(2):
+        case.add(33, SELL, rng.randrange(LEVELS), MISS_SIZE)
+
+    # Follow each walk of two orders with an event on the same row that has no walk
+    followers = [
+        ("an event of -1", lambda: case.event(33, BID, 0, -1)),
+        ("an event of 0", lambda: case.event(33, BID, 0, 0)),
+        ("a rejected event", lambda: case.event(33, BID, 0, 1, kind=rng.choice((0, 2, 3)))),
+    ]
+    for name, follower in followers:
+        case.wait(32)
+        case.comment(f"Event interval: +1 on the bid row of series 33, then {name}, 40 times")
+        case.begin("event_interval")
+        for _ in range(40):
+            check(case.event(33, BID, 0, 1) == [], "a walk of series 33 fired")
+            check(case.model.last_walk == [False, False], "series 33 walks a wrong list")
+            follower()
+            check(case.model.last_walk == [], f"{name} walks")
+        case.end("event_interval")
+
+    case.comment("Cancel the orders of series 33")
+    for order_id in resting_ids(case, 33, SELL):
+        case.cancel(33, SELL, order_id)
+
+
+def status_behind_walks(case):
+    rng = case.random
+
+    case.comment("Lists of 1 to 4 buy orders that no ask event fires")
+    walk_series = {judged: 33 + judged for judged in range(1, 5)}
+    for judged, series in walk_series.items():
+        for _ in range(judged):
+            case.add(series, BUY, rng.randrange(LEVELS), MISS_SIZE)
+
+    # Put the rejected event on the walked row, then on a row with no list
+    for judged, series in walk_series.items():
+        for rejected_series in (series, 70 + judged):
+            place = "the walked row" if rejected_series == series else f"series {rejected_series}"
+            case.drain(16)
+            case.comment(f"A walk of {judged} on series {series}, then at once a rejected event on {place}")
+            case.begin("status_cycles", walk_status_edge(1, 0, judged))
+            check(case.event(series, ASK, 0, 1) == [], f"the walk of series {series} fired")
+            check(len(case.model.last_walk) == judged, f"series {series} walks a wrong list")
+            records = case.event(rejected_series, ASK, rng.randrange(LEVELS), rng.getrandbits(32),
+                                 kind=rng.choice((0, 2, 3)))
+            check(codes_of(records) == [aon.BAD_EVENT], "the rejected event's record")
+            case.drain(4)
+            case.end("status_cycles")
+
+    case.comment("Cancel the orders of the walks")
+    for series in walk_series.values():
+        for order_id in resting_ids(case, series, BUY):
+            case.cancel(series, BUY, order_id)
+
+
+def resume_races(case):
+    top = (1 << 31) - 6
+    row = [0] + [top] * (LEVELS - 1)
+
+    for spacing in range(1, 9):
+        case.comment(f"Halt series 42, set its bid row to 0 then {top}, rest three sells of 5")
+        case.halt(42)
+        depth = case.model.depth(42, BID)
+        if depth[0]:
+            case.event(42, BID, 0, -depth[0])
+        lift = top - case.model.depth(42, BID)[1]
+        if lift:
+            case.event(42, BID, 1, lift)
+        check(case.model.depth(42, BID) == row, "the bid row of series 42 was not rebuilt")
+        for _ in range(3):
+            check(case.add(42, SELL, 1, 5) == [], "an add to the halted series gave a record")
+
+        # Hold the spacing exact inside a phase, since the bench adds idle gaps outside one
+        case.drain(16)
+        case.comment(f"A resume of series 42, then {spacing} edges later +8 at level 0 of its bid row")
+        case.begin("judge_interval", 2)
+        records = case.resume(42)
+        legs = [(leg["level"], leg["quantity"]) for leg in legs_of(records)]
+        check(legs == [(1, 5)] * 3, f"the resume of series 42 gives {legs}")
+        if spacing > 1:
+            case.wait(spacing - 1)
+        check(case.event(42, BID, 0, 8) == [], "the event behind the resume gave a record")
+        case.drain(4)
+        case.end("judge_interval")
+
+    case.comment("A rejected packet, whose record shows the overflow flag")
+    records = case.order_packet(aon.order_packet(7, 42, SELL, 1, 8, case.new_id()))
+    check(aon.decode_record(records[0])["overflow"] == 0, "the overflow flag is set")
+
+
+def alternating_walk(case, series, pattern):
+    for fit in pattern:
+        case.add(series, SELL, 0, 1 if fit else MISS_SIZE)
+    fits = [index for index, fit in enumerate(pattern) if fit]
+    case.drain(16)
+
+    case.comment(f"Judge interval: a walk of {len(pattern)} on series {series} "
+                 f"with {aon.unlinks(pattern)} unlinks")
+    case.begin("judge_interval", fits[-1] - fits[0])
+    records = case.event(series, BID, 0, len(fits))
+    case.drain(4)
+    case.end("judge_interval")
+    check(case.model.last_walk == pattern, f"series {series} walks a wrong list")
+    check(len(records) == len(fits), "a fill of the alternating walk has several legs")
+
+
+def use_repaired_list(case, series):
+    case.comment(f"Cancel at the head, middle and tail of series {series}, then add behind")
+    ids = resting_ids(case, series, SELL)
+    for order_id in (ids[0], ids[len(ids) // 2], ids[-1]):
+        check(codes_of(case.cancel(series, SELL, order_id)) == [aon.CANCELLED],
+              f"a survivor of series {series} was not found")
+    for _ in range(3):
+        case.add(series, SELL, 0, MISS_SIZE)
+
+    # Fire one survivor first, so that its walk follows every link, then
+    # fire the rest from the head, 32 at a time while more than 64 are left
+    case.comment(f"Fire the survivors of series {series} in list order")
+    survivors = resting_ids(case, series, SELL)
+    count = 1
+    while survivors:
+        records = case.event(series, BID, 0, count * MISS_SIZE)
+        check([leg["order_id"] for leg in legs_of(records)] == survivors[:count],
+              f"the survivors of series {series} fired out of order")
+        survivors = survivors[count:]
+        count = 32 if len(survivors) > 64 else 1
+
+
+def fill_store(case):
+    rng = case.random
+    lists = [(series, side) for series in range(100, 128) for side in (BUY, SELL)]
+
+    case.comment("Fill the store again, then fire every list of it from the head")
+    index = 0
+    while case.model.free_entries():
+        series, side = lists[index % len(lists)]
+        check(case.add(series, side, rng.randrange(LEVELS), MISS_SIZE) == [], "a filler fired")
+        index += 1
+    records = case.add(100, BUY, 0, MISS_SIZE)
+    check(codes_of(records) == [aon.STORE_FULL], "an add rested in a full store")
+    for series, side in lists:
+        count = len(case.model.resting(series, side))
+        if count:
+            records = case.event(series, taken_side(side), 0, count * MISS_SIZE)
+            check(len(records) == count, f"the fillers of series {series} did not all fire")
+    check(case.model.free_entries() == aon.STORE_ENTRIES, "the store is not empty")
+
+
+def unlink_walks(case):
+    for unlinks, series in zip((6, 8, 12, 16, 24), range(45, 50)):
+        alternating_walk(case, series, [False] + [True, False] * unlinks)
+        use_repaired_list(case, series)
+        fill_store(case)
+
+    case.comment("One list over the whole store, alternating misses and fits")
+    check(case.model.free_entries() == aon.STORE_ENTRIES, "the store is not empty")
+    alternating_walk(case, 50, [False, True] * (aon.STORE_ENTRIES // 2))
+    use_repaired_list(case, 50)
+    fill_store(case)
+
+
+def random_unlink_walks(case, rounds):
+    """Walk lists of random fits and misses in a store that traffic has cycled,
+    so that ring slots past a walk's fired indices hold indices in use again."""
+    rng = case.random
+    for _ in range(rounds):
+        series = rng.randrange(128)
+        side = rng.randrange(2)
+        share = rng.choice((0.3, 0.5, 0.7))
+        fits = 0
+        for _ in range(rng.randrange(10, 120)):
+            if case.model.free_entries() < 60:
+                break
+            fit = rng.random() < share
+            case.add(series, side, 0, 1 if fit else MISS_SIZE)
+            fits += fit
+
+        # Fire only the fits, then cancel survivors, the tail last
+        row = taken_side(side)
+        depth = case.model.depth(series, row)[0]
+        if depth < 0:
+            case.event(series, row, 0, -depth)
+        case.event(series, row, 0, max(1, fits))
+        ids = resting_ids(case, series, side)
+        for _ in range(3):
+            if ids:
+                case.cancel(series, side, rng.choice(ids))
+        ids = resting_ids(case, series, side)
+        if ids:
+            case.cancel(series, side, ids[-1])
+
+        # Cycle the store with traffic, then clear half of the list
+        mixed_traffic(case, 60, [series, (series + 1) % 128], resting_cap=450)
+        for order_id in resting_ids(case, series, side):
+            if rng.random() < 0.5:
+                case.cancel(series, side, order_id)
+    case.drain(8)
+
+
+def clear_block(case):
+    """Cancel every resting order and bring every row back to zero, so that the
+    phases that follow start as after a reset without one."""
+    case.comment("Cancel every resting order and clear every row")
+    for series in range(128):
+        for side in (BUY, SELL):
+            for order_id in resting_ids(case, series, side):
+                case.cancel(series, side, order_id)
+    for series in range(128):
+        for side in (BID, ASK):
+            for level in range(LEVELS):
+                quantity = -case.model.depth(series, side)[level]
+                if quantity:
+                    case.event(series, side, level, quantity)
+    check(case.model.free_entries() == aon.STORE_ENTRIES, "the store is not empty")
+    check(not case.model.overflow, "clearing the rows set the overflow flag")
+    case.drain(16)
+
+
+def make_rates(max_size=None):
+    # Start as the basic case does, so that this run can stand in its place
+    case = Case("rates", 1, max_size)
     basic_traffic(case)
     large_fill_traffic(case)
+    clear_block(case)
+    same_row_bursts(case)
+    unlink_walks(case)
+    status_behind_walks(case)
+    resume_races(case)
+    random_unlink_walks(case, 14)
+    case.drain(8)
     return case
 
 
 CASES = [make_workload, make_basic, make_r1_append, make_r2_same_row, make_r5_unlink,
          make_r8_crossing, make_r9_malformed, make_store_full, make_cancel_halt,
-         make_backpressure, make_reset, make_random, make_basic_large]
+         make_backpressure, make_reset, make_random, make_rates]
 
 
 def shown(path):
