@@ -286,6 +286,12 @@ proc may_end_chain {flop} {
   if {[regexp {^u_reset_sync[./]} [string map {\\ {}} [$flop getName]]]} {
     return 0
   }
+
+  # A spare flop is kept out of repair, so scan_out on it would get no
+  # port buffer
+  if {[string match spare_* [$flop getName]]} {
+    return 0
+  }
   set net [[$flop findITerm QN] getNet]
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
