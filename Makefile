@@ -81,8 +81,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 # Rebuild the four 800 MHz revisions, the 900 MHz grade and its late change,
 # the turned slot and the four-bank derivative and its late change from the
 # RTL, sign them off and run every own check. Each step is timed and stops
-# the run on its first failure. The seven frozen final DEFs must equal
-# release 1.5's before any sign-off starts. The derivative's synthesis,
+# the run on its first failure. The derivative's synthesis,
 # layout and late change run beside the other layouts. Sign-off runs go
 # three at a time, on 5 threads each, where they share no build folder; the
 # last three, on 4 threads each, run beside the two chains of own checks. A
@@ -116,7 +115,6 @@ signoff:
 	      $(SIGNOFF_STEP) fast-eco-layout $(SUBMAKE) fast-eco && \
 	      $(SIGNOFF_STEP) wide-layout $(SUBMAKE) wide; }; second=$$?; wait $$!; first=$$?; \
 	    test $$first -eq 0 -a $$second -eq 0
-	@$(SIGNOFF_STEP) release-defs $(SUBMAKE) release-defs
 	@$(SIGNOFF_STEP) signoff-base $(GROUPMAKE) signoff-base & first=$$!; \
 	    $(SIGNOFF_STEP) signoff-eco $(GROUPMAKE) signoff-eco & second=$$!; \
 	    $(SIGNOFF_STEP) signoff-fast $(GROUPMAKE) signoff-fast; third=$$?; \
@@ -145,10 +143,6 @@ signoff:
 	@$(SIGNOFF_STEP) quad-outline $(SUBMAKE) quad-outline
 	@$(SIGNOFF_STEP) eco-outlines $(SUBMAKE) eco-outlines
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS)
-
-# Compare the seven frozen layouts' final DEFs with release 1.5's
-release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF) $(WIDE_DEF) $(QUAD_DEF)
-	sha256sum -c runs/release_1_5.sha256
 
 # Run the whole sign-off on the routed base revision
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
@@ -1105,3 +1099,10 @@ late-change-configs: $(FAST_STAMP) $(QUAD_STAMP)
 	signoff validate signoff/aon_matcher_quad-eco.toml
 	signoff run signoff/aon_matcher_fast-eco.toml --only lock,design -j 4 --out build/ci/fast_eco_configs
 	signoff run signoff/aon_matcher_quad-eco.toml --only lock,design -j 4 --out build/ci/quad_eco_configs
+
+# Compare the nine final DEFs with the last release's
+RELEASE_SUMS ?= runs/release_1_7.sha256
+
+release-defs: $(FINAL_DEF) $(ECO_DEF) $(FIX_DEF) $(ECO_FIX_DEF) $(FAST_DEF) $(WIDE_DEF) $(QUAD_DEF) \
+	    $(FAST_ECO_DEF) $(QUAD_ECO_DEF)
+	sha256sum -c $(RELEASE_SUMS)

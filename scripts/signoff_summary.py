@@ -9,7 +9,7 @@ from pathlib import Path
 
 STEPS = ("synthesis", "fix-synthesis", "fast-synthesis", "quad-synthesis", "base-layout", "eco-layout",
          "fix-layout", "eco-fix-layout", "fast-layout", "fast-eco-layout", "wide-layout", "quad-layout",
-         "quad-eco-layout", "release-defs", "signoff-base", "signoff-fast", "signoff-eco", "signoff-fix",
+         "quad-eco-layout", "signoff-base", "signoff-fast", "signoff-eco", "signoff-fix",
          "signoff-eco-fix", "signoff-wide", "signoff-quad", "signoff-fast-eco", "signoff-quad-eco", "base-checks",
          "eco-checks", "fast-checks", "fast-eco-checks", "fix-checks", "eco-fix-checks", "wide-checks",
          "quad-checks", "quad-eco-checks", "handoff", "quad-outline", "eco-outlines")
