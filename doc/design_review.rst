@@ -60,9 +60,12 @@ every revision. The fix revisions run them on the cases in
        entry macros while the walk read the next entry, giving 1.5 cycles
        an order.
      - High
-     - Unlinks wait in a queue that drains after the walk. The walk stalls
-       only when the queue is full.
-     - ``+test=r5_unlink``, ``FIGURE judge_interval``
+     - The first four unlinks of a walk wait in a queue that drains after
+       the walk. Later ones are found again after the walk by following
+       the old chain against the fired indices in the free ring, so the
+       judge never stalls for an unlink.
+     - ``+test=r5_unlink``, the judge phases of ``+test=rates``,
+       ``FIGURE judge_interval``
    * - R6
      - Three macro rows and a west column did not fit the outline at 53%
        utilization.

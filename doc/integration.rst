@@ -14,9 +14,12 @@ Links
 -----
 
 All three links are valid/ready links on ``clk``. The sender holds valid and
-its data until the transfer. The block registers every input before any
-logic and drives every output from a register, so each port path is a single
-wire between a register and the pin.
+its data until the transfer. The block registers every input except
+``leg_ready`` before any logic, and drives every output except ``ev_ready``
+and ``ord_ready`` straight from a register. ``leg_ready`` enables the leg
+output and skid registers in the cycle in which it is high, so its path ends
+on their clock-gate enables. Each ready output is the AND of its register and
+the synchronized reset.
 
 ========  ==========  ===================================================
 Link      Direction   Carries
@@ -77,14 +80,18 @@ The book partition must then do the following, in this order:
    resting depth as positive depth events, one for each price level with
    resting quantity, before any other event.
 6. Send the configuration packets (partition number, halted series) again
-   on the order link.
+   on the order link, before any add.
 
 Steps 1 and 3 must be complete before step 5 starts. Otherwise a queued
 event, a return of a fill that left before the reset, or a fill applied
 after the depth was sent would be counted twice or not at all.
 
 ``rst_n`` must stay low for at least 4 cycles of ``clk``. Both ready outputs
-rise between 256 and 264 cycles after ``rst_n`` rises.
+are low from the third rising edge after ``rst_n`` falls (the fourth when it
+falls too close to the first edge to be captured) until the sweep ends, so
+no packet is transferred while the block is in reset. A packet transferred on
+an earlier edge is dropped by the reset. Both ready outputs are first high on
+one of the 256th to 264th rising edges after ``rst_n`` rises.
 
 Timing budgets
 --------------

@@ -12,8 +12,13 @@ Ports
 -----
 
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
-Every output is driven straight from a register and every input goes first
-to a register.
+Every output except ``ev_ready`` and ``ord_ready`` is driven straight from a
+register. Each of those two is the AND of its own register and the
+synchronized reset, which closes the link on the first edge on which the
+reset acts. Every input except ``leg_ready`` goes first to a register.
+``leg_ready`` enables the leg output and skid registers in the cycle in
+which it is high, so its path ends on their clock-gate enables and on the
+next state of ``leg_valid``.
 
 =============  =====  =====  =====  ==================================================
 Port           Dir    Width  Edge   Function
@@ -45,8 +50,9 @@ Handshake
 
 A transfer takes place on a rising edge of ``clk`` where valid and ready are
 both high. A sender that raises valid must hold it, with its data unchanged,
-until the transfer. The receiver may raise and lower ready freely. The block
-follows the same rule on the leg link. ``ev_ready`` and ``ord_ready`` never
+until the transfer. The receiver may raise and lower ready freely. An idle
+block holds ``ev_ready`` and ``ord_ready`` high. The block follows the same
+rule on the leg link. ``ev_ready`` and ``ord_ready`` never
 depend combinationally on ``ev_valid`` or ``ord_valid``, and ``leg_valid``
 never depends on ``leg_ready``.
 
@@ -88,8 +94,8 @@ the block reports the last applied event's sequence number in its records.
 
 An event is rejected with a status record, and changes nothing, when its
 type is not ``01`` or a reserved bit is set (``BAD_EVENT``), or when its
-level is at or beyond ``LEVELS`` (``BAD_LEVEL``). Every other event is
-applied.
+level is at or beyond ``LEVELS`` (``BAD_LEVEL``). When both apply, the
+record is ``BAD_EVENT``. Every other event is applied.
 
 Order packet
 ------------
@@ -199,7 +205,8 @@ An add that rests, a fill and every configuration packet produce no status
 record. For order packets, ``order_id``, ``side`` and ``series`` come from
 the packet. For events, ``order_id`` holds the event's sequence number. A
 record for a rejected event carries the stamp from before it, while an
-``OVERFLOW`` record carries the stamp of its own event.
+``OVERFLOW`` record carries the stamp of its own event. An ``OVERFLOW``
+record has the overflow bit set.
 
 Record types ``00`` and ``11`` are never sent.
 
@@ -326,7 +333,8 @@ record, ``E`` that of the event, and ``k`` the number of orders that the
 event's walk judges. ``m`` is the number of orders that a cancel's search
 compares, as defined with the status record figure. ``u`` is the number of unlinks, that is the runs of fired
 orders with a surviving order before and after them in the list. A run at
-the end of the list needs no unlink.
+the end of the list needs no unlink, and an unlinked run is one that
+needs an unlink.
 
 ==============================================  ==============================
 Packets in acceptance order                     First edge with ``leg_valid``
@@ -341,10 +349,21 @@ An event on edge ``E`` whose walk judges ``k``  The later of the status record
 orders and fires nothing, a set-partition       figure counted from ``A`` and
 packet, then a rejected order packet on edge    ``E + 14 + k``
 ``A``
+An event on edge ``E`` whose walk judges ``k``  The later of the status record
+orders and fires nothing, then a rejected       figure counted from ``A`` and
+packet on edge ``A``                            ``E + 8 + max(k, 2)``
 The same with a walk that fires, with every     The later of the status record
-fill of one leg and ``u`` at most 3             figure counted from ``A`` and
+fill of one leg and ``u`` at most 4             figure counted from ``A`` and
                                                 ``E + 15 + k + 2u``
+The same with ``u`` above 4                     The later of the status record
+                                                figure counted from ``A`` and
+                                                ``E + 15 + k + 2u + 2r``
 ==============================================  ==============================
+
+Here ``r`` is the number of orders from the survivor before the fifth
+unlinked run up to the last fired order of the last unlinked run, which the
+list manager reads again after the walk (see Pipeline in the
+specification).
 
 Example. Three buy orders rest on series 60, and only the middle one fits
 the ask row. An event on series 60 accepted on edge 0 judges all three and

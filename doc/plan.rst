@@ -152,15 +152,18 @@ follows. Its end is seen in cycle ``J+1``. In cycle ``J+2`` one claim writes
 then takes two cycles, a read of the predecessor and a write of it with its
 new link. The next job starts after that.
 
-Unlinks during a walk never take the entry port. Each run of fired orders
-with a surviving order before and after it puts one pair (predecessor, new
-link) into the unlink queue of 4 pairs. A run at the tail needs no pair,
+Unlinks during a walk never take the entry port, and the judge never waits
+for them. Each run of fired orders with a surviving order before and after
+it needs one unlink (predecessor, new link). A run at the tail needs none,
 because the link of a tail is never read. Every fired order's index goes
-into the free ring. The judge stalls only
-when the queue could overflow, that is when its count plus this cycle's
-push plus a possible push from the order being judged exceeds 4. The queue
-then drains at two cycles a pair, and the walk fetches its chain again in
-one cycle.
+into the free ring in walk order. The first 4 unlinks of a walk go into the
+unlink queue, which drains after the claim at two cycles a pair. Later ones
+are only counted, with the survivor before the first of them and the ring
+slot of that run's first fire. After the queue has drained, the list
+manager follows the old chain from that survivor, two cycles an entry. A
+link that equals the next fired index in the ring (up to the ring's tail)
+is a fired order and is skipped, and each survivor after a run is written
+into the survivor before the run, in two more cycles.
 
 An add reads the row that it takes from and its list's head-tail-count word
 in its read slot, and is judged in the cycle ``J`` after it. If it fires,
@@ -200,9 +203,12 @@ order packet is {series, the side it takes from}.
   free. An operation in the slot that loses the bank port reads again.
 * The bank port goes first to the sweep, then to the list manager's claims,
   then to a replay, then to the slot.
-* The next walk starts on the edge of the current walk's last judge only if
-  the current walk has not fired. The start is cancelled if that last judge
-  fires.
+* The next walk, or a job without a walk (an event that does not walk, or a
+  status record), starts on the edge of the current walk's last judge only
+  if the current walk has not fired. The start of a walk, and of a job
+  without a walk on the walked key, is cancelled if that last judge fires.
+  The job then waits for the claim, which makes a job on the walked key
+  stale, so that it is replayed.
 
 Leg snapshots
 -------------
@@ -224,19 +230,23 @@ and the synchronized reset clears every control register on the following
 edges. No other flop samples ``rst_n``. The synchronized reset is active
 after the second rising edge that follows the fall of ``rst_n``, or after
 the third when ``rst_n`` falls too close to the first edge to be captured.
-``ev_ready``, ``ord_ready`` and ``leg_valid`` are registers that the
-synchronized reset clears, so all three are low from the fifth rising edge
-after ``rst_n`` falls until the initialization sweep ends. A packet accepted
-on an earlier edge is dropped by the reset, and a leg transferred on an
-earlier edge stands.
+Each ready output is its register gated by the synchronized reset, so
+``ev_ready`` and ``ord_ready`` are low on every edge on which the
+synchronized reset acts, from the third rising edge after ``rst_n`` falls
+(the fourth in the late case) until the initialization sweep ends, and no
+packet is accepted while the block is in reset. A packet accepted on an
+earlier edge is dropped by the reset. ``leg_valid`` is a register that the
+synchronized reset clears, so it is low from the fifth rising edge after
+``rst_n`` falls until the sweep ends, and a leg transferred on an earlier
+edge stands.
 
 You must hold ``rst_n`` low for at least 4 cycles of ``clk``. The
 synchronized reset is then active on at least two rising edges, which
 clears every register that it resets. After ``rst_n`` rises, the block runs
 an initialization sweep of 256 cycles that clears every depth row and list.
-Both ready outputs rise between 256 and 264 cycles after ``rst_n`` rises,
-and a packet offered at that point is accepted on the first edge on which
-ready is high.
+Both ready outputs are first high on one of the 256th to 264th rising edges
+after ``rst_n`` rises, and a packet offered then is accepted on the first
+edge on which ready is high.
 
 A reset of this block alone clears the depth copy, every resting order and
 the configuration registers, and cuts off any fill whose last leg has not
@@ -255,10 +265,12 @@ Event interval    2 cycles      Sustained valid events, nothing fires, at most
                                 two orders on each walked list, same-row bursts
                                 included
 Judge interval    1 cycle       A walk that mixes fits and misses, every fill
-                                with one leg
+                                with one leg, whatever the number of unlinks
 First leg         8 cycles      From the event's acceptance edge to the first
                                 edge with ``leg_valid`` high, with no other
-                                traffic
+                                traffic, when the head of the walked list
+                                fits. An order judged j-th has its first leg
+                                on edge E + 7 + j
 Status record     8 + m cycles  From the acceptance edge of a rejected packet or
                                 a cancel to the first edge with ``leg_valid``
                                 high for its status record, with no other
@@ -268,8 +280,14 @@ Status record     8 + m cycles  From the acceptance edge of a rejected packet or
 For the status record, ``m`` is the number of resting orders that a
 cancel's search compares. It is the position of the removed order counted
 from 1 at the head, or the length of the list for ``NOT_FOUND``, and 0 for
-an empty list and for a rejected packet. The interface document gives,
-under Port timing, the records that wait for earlier work.
+an empty list and for a rejected packet. A rejected packet is one answered
+with ``BAD_SIZE``, ``BAD_LIMIT``, ``BAD_ORDER``, ``BAD_EVENT`` or
+``BAD_LEVEL``. ``STORE_FULL`` and ``OVERFLOW`` records have no figure. The
+interface document gives, under Port timing, the records that wait for
+earlier work.
+
+Other traffic can only delay a record, so no leg of an event's walk has
+``leg_valid`` high before edge E + 8.
 
 A walk costs one cycle for each order judged, so sustained events on lists
 of ``k`` orders take ``max(2, k)`` cycles each. A cancel searches one entry
