@@ -325,6 +325,19 @@ Registers at the ports from the     9.4 ps      .           .
 mean arrival
 ==================================  ==========  ==========  ==========
 
+Changes from release 1.6
+------------------------
+
+Release 1.7 mends four defects of the RTL (``runs/rtl_mends.rst``), so every
+one of the nine layouts is new. Each is built by the same flow and scripts
+as in release 1.6, and the late changes and the fix revisions' size change
+are made by the same scripts on the new routed databases. Their pins,
+outlines and port budgets are unchanged. At the ports, ``ev_ready`` and
+``ord_ready`` are now each the AND of a register and the synchronized
+reset, and both are low on every edge on which the reset acts
+(``doc/interface.rst``, Ports). The views of release 1.6 must not be mixed
+with this release's netlists.
+
 Changes from release 1.5
 ------------------------
 
@@ -475,6 +488,8 @@ commit and the same ``make signoff SIGNOFF_FLAGS=--release`` from an empty
 =======  ===========  ============================================
 Release  Commit       Record
 =======  ===========  ============================================
+1.6      ``634e30d``  ``runs/release_1_6.rst``, nine final DEFs in
+                      ``runs/release_1_6.sha256``
 1.5      ``1686531``  ``runs/release_1_5.rst``, seven final DEFs in
                       ``runs/release_1_5.sha256``
 1.4      ``e3e95e4``  ``runs/release_1_4.rst``, six final DEFs in
@@ -490,4 +505,7 @@ Release  Commit       Record
 The lock now also holds limits that older commits lack, so copy the
 missing ``signoff/*.limits.toml`` files into the checkout first (the
 four-bank derivative's for release 1.4, and the turned slot's too for
-older ones), or the lock check of every configuration fails.
+older ones), or the lock check of every configuration fails. The lock's
+bench now holds both ready outputs low from the third edge after ``rst_n``
+falls, which no RTL before release 1.7 meets, so the lock and bench checks
+of an earlier release fail against the present lock.

@@ -540,7 +540,7 @@ it rejects an add above 2^24 - 1 with ``BAD_SIZE`` exactly as ``fix`` and
 
 Its RTL and model are the released ones with the size patch of the fix
 revisions, applied to a copy of their own, so the 800 MHz sources and
-settings stay as they are and still rebuild release 1.2 exactly. One
+settings stay as they are. One
 variable, ``AON_PERIOD_PS``, gives the functional period to the
 constraints, synthesis, layout and views. The reset input's bound follows
 from it as the period less the 500 ps link budget, 611 ps at 1.111 ns.
@@ -794,8 +794,6 @@ Own targets         as the start layout's, at the free span of 10 um below
 
 One script makes every late change (``flow/eco_io.tcl``). The start
 database and the results folder come in by variable, and the period through
-the constraints' ``AON_PERIOD_PS``, so ``eco``'s own run and final DEF stay
-as they are. At 1.111 ns the event inputs keep 1,111 - 625 - 35 = 451 ps
-inside the block before derates, against 590 ps at 1.25 ns. The seven
-layouts of release 1.5 are frozen: their final DEFs equal release 1.5's
-sums, which ``make release-defs`` checks before any sign-off.
+the constraints' ``AON_PERIOD_PS``, so ``eco``'s own run stays as it is.
+At 1.111 ns the event inputs keep 1,111 - 625 - 35 = 451 ps inside the
+block before derates, against 590 ps at 1.25 ns.
