@@ -445,8 +445,9 @@ Calamander-AON integration notes. Links gives the valid/ready rules,
 Fills and crossings gives the rule that ``leg_ready`` never waits for
 ``ev_ready`` or ``ord_ready``, and Reset of the block alone gives the
 recovery after a reset of this block, in order. ``rst_n`` must stay low for
-at least 4 cycles, and both ready outputs rise 256 to 264 cycles after it
-rises (Calamander-AON specification, Reset).
+at least 4 cycles. Both ready outputs are low from the third rising edge
+after it falls until the sweep ends, and first high on one of the 256th to
+264th rising edges after it rises (Calamander-AON specification, Reset).
 
 What was not checked
 --------------------
@@ -470,11 +471,7 @@ What was not checked
 * The power feed pitch is an assumption, as given under Power.
 * The late change repairs the slew and load of its moved port nets on every
   run, and its timing only where a port path misses the flow's margins. In
-  ``eco`` neither changed a cell. In the grade's late change the setup
-  repair swapped 23 leg output buffers to SLVT, and in the four-bank
-  derivative's the hold repair resized five event input buffers; the
-  derivative's worst hold end, ``ev_data[72]``, kept its cells, and its
-  slack fell from +8.3 to +7.9 ps for a cause that was not traced.
+  all three late changes neither changed a cell.
 * The routed design contains HB delay cells that the platform lists as
   not to be used. They pass DRC, LVS and every electrical check.
 

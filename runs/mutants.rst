@@ -164,3 +164,15 @@ a phase whose packets were not accepted back to back failed with ``packet
 Mutant 27 is the only survivor. It changes no output in any reachable
 state, as given above, and its proof again reached its conflict limit
 without an answer.
+
+Release 1.7
+-----------
+
+The mended RTL of release 1.7 (``runs/rtl_mends.rst``) changes the draw,
+because the draw follows the text of each expression. CI's mutant check on
+commit ``44b6685`` caught 29 of the 30 mutants over all modules and 20 of
+the 20 in the control logic, with ``rates`` in place of ``basic`` among the
+twelve runs. The one survivor, now mutant 29, is the same change as mutant
+27 above, bit 2 of ``finish_job.kind`` stuck at 0, and the kind is still
+read only in ``finish_event_clean``, so it changes no output in any
+reachable state.

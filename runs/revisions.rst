@@ -49,15 +49,17 @@ built from its own copy with the size patch and the patch
 the derivative's late changes on copies of their routed databases, under
 their own settings (``runs/late_change.rst``).
 
-Synthesis gives 36,288 cells for the base, 36,324 for the patched copy,
-37,280 for the grade's copy at 1.111 ns and 36,484 for the four-bank copy,
+Synthesis gives 36,876 cells for the base, 36,850 for the patched copy,
+37,731 for the grade's copy at 1.111 ns and 36,582 for the four-bank copy,
 and scan, spares, the clock tree and the repairs bring the placed counts to
-43,005, 43,263, 42,670 (turned slot) and 40,991. ``LEVELS`` stays at its
-largest value of 32. The RTL was frozen at commit ``bb866e5``, and release
-1.1 changed only the SRAM wrappers, at commit ``71ed742``. Releases 1.2 to
-1.6 change no shared RTL file: the largest add size is the patch
+43,285, 43,937 (grade), 42,796 (turned slot) and 41,079. ``LEVELS`` stays
+at its largest value of 32. The RTL was frozen at commit ``bb866e5``, and
+release 1.1 changed only the SRAM wrappers, at commit ``71ed742``. Releases
+1.2 to 1.6 changed no shared RTL file: the largest add size is the patch
 ``eco/order_size.patch``, neither the grade nor the turned slot needed a
 patch of its own, and the four-bank shape is the derivative's own patch.
+Release 1.7 mends four defects in the shared RTL, and both patches apply
+to it unchanged (``runs/rtl_mends.rst``).
 
 The grade's slack, power and cell area are held to its own limits, which
 scale the 800 MHz ones to the shorter period. The turned slot's and the
