@@ -12,12 +12,65 @@ the grade and signs it off, since release 1.4 the turned slot too, and
 since release 1.5 the four-bank derivative, whose synthesis and layout run
 beside the frozen layouts and whose sign-off runs beside the own checks,
 and since release 1.6 the late change on the grade and on the four-bank
-derivative. Before any sign-off it compares the frozen final DEFs with the
-last release's. Each release ran it from a fresh clone with ``build/`` pointing
+derivative. Up to release 1.6 it compared the frozen final DEFs with the
+last release's before any sign-off. Each release ran it from a fresh clone with ``build/`` pointing
 at an empty folder, at 8 threads for the layout and 4 for synthesis and
 the views. The sign-offs ran one at a time at 8 threads up to release 1.2,
 two at a time on 7 threads each in release 1.3, and three at a time on 5
 threads each in release 1.4.
+
+Release 1.7
+-----------
+
+The release 1.7 runs ran on commit ``44b6685`` with the sign-off in
+release mode, each from a fresh clone with ``build/`` linked to an empty
+folder. They rebuilt every layout from the mended RTL, so no final DEF was
+compared with an earlier release's. The first clone had no lock beside it
+and took 5,018 s. The second clone stood beside the lock, so every lock check ran, and
+took 5,071 s. Both ended ``signoff-summary: all four revisions, the 900 MHz
+grade and its late change, the turned slot and the four-bank derivative and
+its late change SIGNOFF PASS, every own check passed``, and every figure of
+the nine sign-off reports was the same in both. The sign-offs of both runs took
+about half the time of release 1.6's, 21 to 28 minutes each.
+
+================  ==========  ==========
+Step              First run   With lock
+================  ==========  ==========
+synthesis         58 s        52 s
+fix-synthesis     60 s        38 s
+fast-synthesis    67 s        53 s
+quad-synthesis    43 s        45 s
+base-layout       96 s        103 s
+eco-layout        18 s        18 s
+quad-layout       94 s        87 s
+fix-layout        14 s        14 s
+eco-fix-layout    14 s        14 s
+quad-eco-layout   23 s        21 s
+fast-layout       101 s       84 s
+fast-eco-layout   18 s        18 s
+wide-layout       97 s        88 s
+signoff-base      1,350 s     1,331 s
+signoff-eco       1,331 s     1,373 s
+signoff-fast      1,469 s     1,451 s
+signoff-wide      1,271 s     1,259 s
+signoff-fix       1,255 s     1,300 s
+signoff-eco-fix   1,274 s     1,320 s
+base-checks       35 s        42 s
+fix-checks        58 s        72 s
+eco-checks        54 s        62 s
+eco-fix-checks    77 s        88 s
+fast-checks       64 s        71 s
+wide-checks       76 s        74 s
+fast-eco-checks   67 s        66 s
+quad-checks       48 s        45 s
+quad-eco-checks   44 s        50 s
+signoff-fast-eco  1,593 s     1,650 s
+signoff-quad      1,592 s     1,675 s
+signoff-quad-eco  1,587 s     1,687 s
+handoff           138 s       130 s
+quad-outline      0 s         0 s
+eco-outlines      1 s         1 s
+================  ==========  ==========
 
 Release 1.6
 -----------

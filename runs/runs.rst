@@ -65,6 +65,10 @@ Release 1.5, seven     ``1686531``  sign-off      +74.8      0         +8.3     
 Grade, late change     ``5fa1663``  ECO sign-off  +82.3      0         +11.5      0           0    23 cells resized, PASS
 Four banks, late chg.  ``5fa1663``  ECO sign-off  +84.0      0         +7.9       0           0    5 cells resized, PASS
 Release 1.6, nine      ``634e30d``  sign-off      +74.8      0         +7.9       0           0    nine PASS, 9,590 s
+Mended RTL, base       ``5c649e0``  sign-off      .          .         .          0           .    run limit, scan_out[7], failed
+Mended RTL, record     ``ffaa809``  sign-off (8)  +68.7      0         +8.2       0           .    nine recorded, 6,499.1 um2
+Release 1.7, no lock   ``44b6685``  sign-off      +68.7      0         +8.2       0           0    nine PASS, 5,018 s
+Release 1.7, nine      ``44b6685``  sign-off      +68.7      0         +8.2       0           0    nine PASS, 5,071 s
 =====================  ===========  ============  =========  ========  =========  ==========  ===  ==============================
 
 Synthesis slack is the synthesis tool's own estimate after layout. The
@@ -75,7 +79,7 @@ parasitics. Sign-off (4) ran only the slack, clocks, electrical and power
 checks. The rows from the clean rebuild to release 1.0, and release 1.1,
 are whole
 ``make signoff`` runs from a fresh clone (``runs/clean_run.rst``), as are
-releases 1.2 to 1.6. The release 1.2 rows before it are development runs of
+releases 1.2 to 1.7. The release 1.2 rows before it are development runs of
 ``make signoff-base`` and the other revisions' targets
 (``runs/spares.rst``).
 
@@ -96,6 +100,15 @@ The 900 MHz rows are the grade's development runs at 1.111 ns
 (``runs/fast.rst``). Its global route rows give hold before the routed
 repair, and the old-netlist row placed the fix revisions' 1.25 ns netlist
 with the grade's settings, by hand and outside make.
+
+The mended-RTL rows are the development runs of release 1.7
+(``runs/rtl_mends.rst``). The first sign-off of the new base failed on the
+bench's run limit and on a scan chain that ended on a spare flop, and was
+stopped after its netlist simulations. Sign-off (8) ran only the bench,
+size, placement, slack, constrained, exceptions, power and routing checks
+with ``--record`` on each of the nine layouts. The two release 1.7 rows
+are the clean runs, the first from a clone with no lock beside it
+(``runs/release_1_7.rst``).
 
 The late-change rows are the first runs of ``aon_matcher_fast-eco`` and
 ``aon_matcher_quad-eco`` on the routed grade and derivative of release
