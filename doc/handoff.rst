@@ -222,83 +222,79 @@ extraction, with the project's constraints less the port drivers, in a
 session of the router for each corner with that corner's libraries alone.
 They contain no port driver or load of your top level.
 
-The clock figures come from the sign-off run of the base revision of
-release 1.2, the others from its views, read at zero clock slew and the
-lightest load as the worse edge.
+Every figure below comes from the release 1.7 run: the clock figures from
+each revision's sign-off, the others from its views, read at zero clock
+slew and the lightest load as the worse edge.
 
 ==================================  ==========  ==========  ==========
 Figure, base revision               SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           323.9 ps    233.9 ps    182.8 ps
+Mean clock arrival at the           316.0 ps    230.7 ps    182.1 ps
 registers
-``leg_valid`` clock to output       473.9 ps    339.7 ps    262.0 ps
-``leg_data[0]`` clock to output     464.5 ps    329.3 ps    251.9 ps
-``ev_data[0]`` setup, hold          -116.9,     -93.5,      -78.8,
-                                    213.2 ps    157.3 ps    127.8 ps
-Minimum period                      1,176.0 ps  903.5 ps    779.2 ps
+``leg_valid`` clock to output       474.3 ps    338.9 ps    261.4 ps
+``leg_data[0]`` clock to output     514.6 ps    364.2 ps    276.6 ps
+``ev_data[0]`` setup, hold          -118.1,     -92.4,      -76.4,
+                                    208.1 ps    157.2 ps    127.3 ps
+Minimum period                      1,181.8 ps  918.9 ps    783.6 ps
 ==================================  ==========  ==========  ==========
 
-The registers at the ports lie at most 23.0 ps from the mean arrival at SS.
+The registers at the ports lie at most 6.9 ps from the mean arrival.
 The late change has the same clock figures within 0.1 ps, and its leg
 outputs are later, because their wires run 60 um further: ``leg_valid``
-gives 493.6, 353.9 and 273.8 ps, and ``leg_data[0]`` 488.0, 345.7 and
-264.1 ps at SS, TT and FF. The fix revisions change no port path, so each
+gives 501.5, 358.5 and 277.1 ps, and ``leg_data[0]`` 538.2, 380.7 and
+289.4 ps at SS, TT and FF. The fix revisions change no port path, so each
 has its start revision's port figures within 0.1 ps.
 
-The 900 MHz grade has a tree of its own. Its figures come from its sign-off
-run and its views.
+The 900 MHz grade has a tree of its own.
 
 ==================================  ==========  ==========  ==========
 Figure, 900 MHz grade               SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           338.3 ps    246.1 ps    193.0 ps
+Mean clock arrival at the           327.2 ps    237.9 ps    186.9 ps
 registers
-``leg_valid`` clock to output       504.4 ps    356.2 ps    270.8 ps
-``leg_data[0]`` clock to output     549.9 ps    387.4 ps    295.2 ps
-``ev_data[0]`` setup, hold          -120.7,     -102.2,     -85.7,
-                                    221.6 ps    169.8 ps    141.0 ps
-Minimum period                      1,032.7 ps  820.9 ps    727.0 ps
+``leg_valid`` clock to output       520.9 ps    366.1 ps    278.3 ps
+``leg_data[0]`` clock to output     549.3 ps    381.9 ps    287.4 ps
+``ev_data[0]`` setup, hold          -96.6,      -91.7,      -82.4,
+                                    197.5 ps    157.0 ps    135.0 ps
+Minimum period                      1,044.1 ps  820.0 ps    716.9 ps
 ==================================  ==========  ==========  ==========
 
-Its registers at the ports lie at most 9.0 ps from the mean arrival at SS.
+Its registers at the ports lie at most 8.8 ps from the mean arrival.
 
-The derivative has a tree of its own, rooted at the east edge. Its figures
-come from its sign-off run and its views.
+The derivative has a tree of its own, rooted at the east edge.
 
 ==================================  ==========  ==========  ==========
 Figure, derivative                  SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           343.4 ps    241.8 ps    185.6 ps
+Mean clock arrival at the           321.3 ps    229.5 ps    177.5 ps
 registers
-``leg_valid`` clock to output       462.4 ps    324.2 ps    245.1 ps
-``leg_data[0]`` clock to output     470.2 ps    330.0 ps    250.0 ps
-``ev_data[0]`` setup, hold          -100.4,     -85.3,      -74.5,
-                                    196.1 ps    151.0 ps    125.2 ps
-Minimum period                      1,168.0 ps  911.9 ps    787.5 ps
+``leg_valid`` clock to output       502.1 ps    347.7 ps    259.7 ps
+``leg_data[0]`` clock to output     482.6 ps    333.7 ps    248.9 ps
+``ev_data[0]`` setup, hold          -98.8,      -81.8,      -69.8,
+                                    223.2 ps    159.0 ps    125.5 ps
+Minimum period                      1,232.3 ps  908.0 ps    780.2 ps
 ==================================  ==========  ==========  ==========
 
-Its registers at the ports lie at most 13.8 ps from the mean arrival at SS.
+Its registers at the ports lie at most 8.9 ps from the mean arrival.
 
-The four-bank derivative has a tree of its own in the base's outline. Its
-figures come from its recording sign-off run and its views.
+The four-bank derivative has a tree of its own in the base's outline.
 
 ==================================  ==========  ==========  ==========
 Figure, four banks                  SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           332.9 ps    243.2 ps    191.4 ps
+Mean clock arrival at the           333.5 ps    241.1 ps    188.6 ps
 registers
-``leg_valid`` clock to output       458.4 ps    328.1 ps    252.9 ps
-``leg_data[0]`` clock to output     556.1 ps    391.8 ps    296.8 ps
-``ev_data[0]`` setup, hold          -174.1,     -135.6,     -109.8,
-                                    257.2 ps    196.2 ps    158.3 ps
-Minimum period                      1,171.6 ps  907.8 ps    772.0 ps
+``leg_valid`` clock to output       471.6 ps    336.1 ps    258.7 ps
+``leg_data[0]`` clock to output     593.6 ps    417.7 ps    318.0 ps
+``ev_data[0]`` setup, hold          -168.7,     -127.5,     -102.4,
+                                    252.9 ps    186.8 ps    150.3 ps
+Minimum period                      1,164.9 ps  907.8 ps    786.8 ps
 ==================================  ==========  ==========  ==========
 
-Its registers at the ports lie at most 9.4 ps from the mean arrival at SS.
+Its registers at the ports lie at most 7.6 ps from the mean arrival.
 
 The late changes of the grade and of the four-bank derivative keep their
-start's tree and registers. Their clock figures come from their first
-sign-off runs, the others from their views (``runs/late_change.rst``). The
+start's tree and registers. The
 setup and hold of ``ev_data[0]`` and the minimum period are their start's
 within 0.1 ps. Their leg outputs are later, because their wires run 60 um
 further.
@@ -306,22 +302,22 @@ further.
 ==================================  ==========  ==========  ==========
 Figure, grade's late change         SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           338.4 ps    .           .
+Mean clock arrival at the           327.2 ps    237.9 ps    186.9 ps
 registers
-``leg_valid`` clock to output       532.8 ps    375.2 ps    285.1 ps
-``leg_data[0]`` clock to output     581.1 ps    409.4 ps    311.0 ps
-Registers at the ports from the     8.9 ps      .           .
+``leg_valid`` clock to output       538.1 ps    379.2 ps    288.5 ps
+``leg_data[0]`` clock to output     566.4 ps    395.3 ps    297.4 ps
+Registers at the ports from the     8.7 ps      .           .
 mean arrival
 ==================================  ==========  ==========  ==========
 
 ==================================  ==========  ==========  ==========
 Figure, four banks' late change     SS          TT          FF
 ==================================  ==========  ==========  ==========
-Mean clock arrival at the           332.9 ps    .           .
+Mean clock arrival at the           333.6 ps    241.2 ps    188.6 ps
 registers
-``leg_valid`` clock to output       491.0 ps    349.4 ps    267.8 ps
-``leg_data[0]`` clock to output     585.2 ps    411.7 ps    312.2 ps
-Registers at the ports from the     9.4 ps      .           .
+``leg_valid`` clock to output       499.8 ps    356.5 ps    273.8 ps
+``leg_data[0]`` clock to output     614.5 ps    432.6 ps    329.7 ps
+Registers at the ports from the     7.1 ps      .           .
 mean arrival
 ==================================  ==========  ==========  ==========
 
@@ -454,10 +450,11 @@ What was not checked
 
 * The sign-off DRC deck samples the layout. It checked 84 of the 420
   windows of each revision, and the rest were not run. In those windows
-  about 69,600 markers of 15 rules that stock blocks also break were not
-  judged (69,557 markers of 14 such rules in the derivative for the turned
-  slot, 70,480 of 14 in the four-bank derivative, and 68,350 and 70,521 in
-  the late changes of the grade and of the four-bank derivative).
+  the markers of 14 rules that stock blocks also break were not judged:
+  71,001 in ``base`` and ``fix``, 71,032 in ``eco`` and ``eco_fix``,
+  70,473 and 70,502 in the grade and its late change, 68,905 in the turned
+  slot, and 72,618 and 72,637 in the four-bank derivative and its late
+  change.
 * One mutant of the RTL survives the bench: it clears a bit of an internal
   job kind that no reachable state reads (``runs/mutants.rst``).
 * A macro that is not clocked keeps its read data, where its model makes
