@@ -106,4 +106,5 @@ The same check run again in the same clone passed (``mutants 2 of 2``, 29
 of 30 caught), and every other part of that CI run passed. A second CI run, on a
 clean clone of ``28fddde``, whose design, flow and cases are those of
 ``44b6685``, passed every step in 401 s while the second release run
-shared the machine.
+shared the machine, and a third, on ``fda9dfb`` with the machine to itself,
+in 409 s.
