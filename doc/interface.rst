@@ -346,12 +346,12 @@ An event on edge ``E`` whose walk judges ``k``  The later of the status record
 orders and fires nothing, then a cancel on      figure counted from ``A`` and
 edge ``A`` of another list that is not empty    ``E + 8 + max(k, 2) + m``
 An event on edge ``E`` whose walk judges ``k``  The later of the status record
+orders and fires nothing, then a rejected       figure counted from ``A`` and
+packet on edge ``A``                            ``E + 8 + max(k, 2)``
+An event on edge ``E`` whose walk judges ``k``  The later of the status record
 orders and fires nothing, a set-partition       figure counted from ``A`` and
 packet, then a rejected order packet on edge    ``E + 14 + k``
 ``A``
-An event on edge ``E`` whose walk judges ``k``  The later of the status record
-orders and fires nothing, then a rejected       figure counted from ``A`` and
-packet on edge ``A``                            ``E + 8 + max(k, 2)``
 The same with a walk that fires, with every     The later of the status record
 fill of one leg and ``u`` at most 4             figure counted from ``A`` and
                                                 ``E + 15 + k + 2u``
